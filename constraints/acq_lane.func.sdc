@@ -64,9 +64,11 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 # ----------------------------------------------------------------------
 
 # Views of the lane are written without the driver, which the timing
-# model would otherwise count into every arc.
+# model would otherwise count into every arc. The clock port is driven by
+# the last buffer of the top's tree, taken here at drive 8.
 if {![info exists ::writing_views] || !$::writing_views} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports core_clk]
 }
 set_load 4.0 [all_outputs]
 

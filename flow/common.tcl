@@ -55,6 +55,33 @@ proc load_checkpoint {name} {
   read_constraints
 }
 
+# From the clock tree on, timing repair sees the slow corner for setup and
+# the fast corner for hold in one session. The SRAM views are typical
+# only and serve both corners under the SDC's derates.
+proc read_libraries_corners {} {
+  global level lane_view_dir platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach {corner tag} {slow SS fast FF} {
+    foreach lib [liberty_files $tag] {
+      read_liberty -corner $corner $lib
+    }
+    foreach lib [sram_libs] {
+      read_liberty -corner $corner $lib
+    }
+    if {$level eq "dunker_acq"} {
+      read_liberty -corner $corner $lane_view_dir/acq_lane_$corner.lib
+    }
+  }
+}
+
+proc load_checkpoint_corners {name} {
+  global build_dir
+  read_libraries_corners
+  read_db $build_dir/$name.odb
+  read_constraints
+}
+
 proc write_checkpoint {name} {
   global build_dir
   write_db $build_dir/$name.odb

@@ -43,53 +43,131 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: synth floorplan pdn place views check-floorplan check-floorplan-fault flow-clean
+.PHONY: synth floorplan pdn place cts route final gds views check-floorplan check-floorplan-fault flow-clean
 
 synth:     $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
 pdn:       $(LEVEL_DIR)/3_pdn.odb
 place:     $(LEVEL_DIR)/4_place.odb
+cts:       $(LEVEL_DIR)/5_cts.odb
+route:     $(LEVEL_DIR)/6_route.odb
+final:     $(LEVEL_DIR)/final.odb
+gds:       $(LEVEL_DIR)/final.gds
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-$(LEVEL_DIR)/synth.v: flow/synth.tcl flow/settings.tcl $(LEVEL_RTL)
+# A stage reruns when the content of its scripts, constraints or RTL
+# changes, not their dates, so that a fresh checkout over a kept build
+# folder rebuilds only what changed. Each stage's sources are summed into
+# a stamp that is rewritten only when the sum differs.
+SOURCES_synth     := flow/synth.tcl flow/settings.tcl $(LEVEL_RTL)
+SOURCES_floorplan := flow/floorplan.tcl $(FLOW_COMMON)
+SOURCES_pdn       := flow/pdn.tcl flow/pdn_top.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+SOURCES_place     := flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+SOURCES_cts       := flow/cts.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+SOURCES_route     := flow/route.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+SOURCES_final     := flow/final.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+SOURCES_views     := flow/views.tcl $(FLOW_COMMON) constraints/acq_lane.func.sdc
+STAMP_DIR         := $(LEVEL_DIR)/stamps
+
+define write_sum
+	@mkdir -p $(@D)
+	@sha256sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMP_DIR)/%.sum: FORCE
+	$(write_sum)
+
+$(LANE_DIR)/stamps/views.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(SOURCES_views) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(LEVEL_DIR)/synth.v: $(STAMP_DIR)/synth.sum
 	@mkdir -p $(LEVEL_DIR)
 	$(call run_stage,$(YOSYS) -c flow/synth.tcl,1_synth)
 
-$(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/synth.v flow/floorplan.tcl $(FLOW_COMMON) $(LEVEL_VIEW)
+$(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/synth.v $(STAMP_DIR)/floorplan.sum $(LEVEL_VIEW)
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/floorplan.tcl,2_floorplan)
 
-$(LEVEL_DIR)/3_pdn.odb: $(LEVEL_DIR)/2_floorplan.odb flow/pdn.tcl flow/pdn_top.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+$(LEVEL_DIR)/3_pdn.odb: $(LEVEL_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/pdn.tcl,3_pdn)
 
-$(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/3_pdn.odb flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+$(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/3_pdn.odb $(STAMP_DIR)/place.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/place.tcl,4_place)
+
+$(LEVEL_DIR)/5_cts.odb: $(LEVEL_DIR)/4_place.odb $(STAMP_DIR)/cts.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/cts.tcl,5_cts)
+
+$(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/5_cts.odb $(STAMP_DIR)/route.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/route.tcl,6_route)
+
+$(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/6_route.odb $(STAMP_DIR)/final.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/final.tcl,7_final)
+
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+# KLayout streams the final DEF with the kit's cell layouts; the lane's
+# GDS goes into the top's. The SRAMs are abstracts with no layout and
+# stay empty cells. The technology file names its LEFs relative to the
+# DEF's folder, so the DEF is read by its real path.
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS      := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+                 $(foreach m,fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_2048x39,$(PLATFORM_DIR)/lef/$(m).lef)
+KIT_GDS       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                 $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+ifeq ($(LEVEL),acq_lane)
+GDS_LEFS      := $(KIT_LEFS)
+GDS_INPUTS    := $(KIT_GDS)
+else
+GDS_LEFS      := $(KIT_LEFS) $(LANE_DIR)/views/acq_lane.lef
+GDS_INPUTS    := $(KIT_GDS) $(LANE_DIR)/final.gds
+endif
+PYTHON_EXE    ?= python3
+
+$(LEVEL_DIR)/final.gds: $(LEVEL_DIR)/final.odb $(GDS_INPUTS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(LEVEL_DIR)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(LEVEL_DIR)
+	$(call run_stage,env GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(LEVEL) \
+	  -rd in_def=$$(realpath $(LEVEL_DIR)/final.def) -rd in_files="$(GDS_INPUTS)" \
+	  -rd seal_file="" -rd out_file=$(LEVEL_DIR)/final.gds -rd tech_file=$(LEVEL_DIR)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py,8_gds)
 
 # ----------------------------------------------------------------------
 # Lane views for the top
 # ----------------------------------------------------------------------
 
-# The top is planned on the placed lane's abstract and models until the
-# routed lane replaces them. Each corner's model is written in a session
-# of its own.
-LANE_VIEW_STAGE ?= 4_place
+# The top is built on the routed lane's abstract and models. Each
+# corner's model is written in a session of its own. LANE_VIEW_STAGE =
+# 4_place gives early views from the placed lane.
+LANE_VIEW_STAGE ?= final
 LANE_VIEWS      := $(LANE_DIR)/views/acq_lane.lef \
                    $(LANE_DIR)/views/acq_lane_slow.lib \
                    $(LANE_DIR)/views/acq_lane_typical.lib \
-                   $(LANE_DIR)/views/acq_lane_fast.lib
+                   $(LANE_DIR)/views/acq_lane_fast.lib \
+                   $(LANE_DIR)/views/acq_lane_slow.latency
 VIEW_RUN         = env LEVEL=acq_lane LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=$(1) \
                    $(OPENROAD) -no_init -exit flow/views.tcl
 
 views: $(LANE_VIEWS)
 
-$(LANE_VIEWS) &: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb flow/views.tcl $(FLOW_COMMON) constraints/acq_lane.func.sdc
+$(LANE_VIEWS) &: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_DIR)/stamps/views.sum
 	$(call run_stage,( $(call VIEW_RUN,SS) && $(call VIEW_RUN,TT) && $(call VIEW_RUN,FF) ),views)
 
 ifneq ($(LEVEL),acq_lane)
-$(LANE_DIR)/4_place.odb:
-	$(MAKE) -f flow/flow.mk place LEVEL=acq_lane
+$(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_DIR)/final.gds: FORCE
+	$(MAKE) -f flow/flow.mk $(if $(filter final,$(LANE_VIEW_STAGE)),gds,place) LEVEL=acq_lane
 endif
 
 # ----------------------------------------------------------------------

@@ -17,14 +17,27 @@ read_db $build_dir/$::env(LANE_VIEW_STAGE).odb
 
 # The model is written without the port drivers, which it would otherwise
 # count into every arc, and without source latency.
+set stage $::env(LANE_VIEW_STAGE)
 set ::flow_test_pins_free 0
 set ::writing_views 1
+set ::clock_tree_built [expr {$stage ne "4_place"}]
 read_sdc $sdc_func
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  read_spef $build_dir/final.spef
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model $view_dir/acq_lane_$corner_name.lib
+
+# The mean latency from the clock port to the registers, which the top's
+# tree adds to the port's arrival when it balances its own registers
+set file [open $view_dir/acq_lane_$corner_name.latency w]
+puts $file [format %.1f [mean_clock_arrival core_clk]]
+close $file
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/acq_lane.lef
 }

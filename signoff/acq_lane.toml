@@ -3,7 +3,7 @@
 # Sign-off configuration of the lane partition
 # ----------------------------------------------------------------------
 
-include = "signoff/acq_lane.limits.toml"
+include = ["signoff/acq_lane.limits.toml", "signoff/acq_lane.sources.toml"]
 design  = "designs/acq_lane.json"
 
 [files]
@@ -30,6 +30,11 @@ sdc  = ["constraints/acq_lane.shift.sdc"]
 [[timing.port]]
 name     = ["scan_en", "test_mode"]
 input_ns = [0.0, 0.0]
+
+# The clock port is driven by the top's clock tree, not by a port buffer
+[[timing.port]]
+name   = ["core_clk"]
+driver = "BUFx8_ASAP7_75t_SL"
 
 [[timing.port]]
 name      = ["*"]

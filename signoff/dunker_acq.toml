@@ -3,7 +3,7 @@
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------
 
-include = "signoff/dunker_acq.limits.toml"
+include = ["signoff/dunker_acq.limits.toml", "signoff/dunker_acq.sources.toml"]
 design  = "design.json"
 
 [files]

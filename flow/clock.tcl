@@ -1,0 +1,386 @@
+# ----------------------------------------------------------------------
+# clock.tcl
+# Clock tree settings, SRAM clock pins, and stage summaries
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+# The trees are built of SLVT buffers: they are a few hundred cells, and
+# their speed keeps the lane's insertion inside its 210 ps budget and
+# shrinks the part of the tree that on-chip variation acts on.
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_buffers     {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_wire_layer  M5
+
+set cts_args [list -sink_clustering_enable -repair_clock_nets \
+  -root_buf $clock_root_buffer -buf_list $clock_buffers]
+
+# Repair margins in ps. Hold keeps 10 ps inside a block for the 4 to 6 ps
+# that flat timing reads worse than the block alone.
+set setup_margin 10
+set hold_margin  10
+set hold_max_buffer_percent 10
+
+# ----------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------
+
+proc is_sram {inst} {
+  global sram_masters
+  return [expr {[[$inst getMaster] getName] in $sram_masters}]
+}
+
+# Returns {instance net} for each SRAM clock pin, now unconnected.
+proc detach_sram_clocks {} {
+  set detached {}
+  foreach inst [[block] getInsts] {
+    if {![is_sram $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "SRAM [$inst getName] has no clock net"
+    }
+    lappend detached [list [$inst getName] [$net getName]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+proc is_clock_buffer {inst} {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# Nets of the tree below a net that drive at least one register: the
+# tree's buffers are followed down from the net.
+proc leaf_nets_below {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set has_sink 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        set has_sink 1
+      }
+    }
+    if {$has_sink} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc centre_of_box {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Each SRAM clock pin gets a buffer of its own beside the pin, fed from
+# the parent of the leaf net nearest to it. The SRAM is then clocked at
+# the depth of the registers around it, and the leaf keeps its load.
+set sram_clock_buffer BUFx6f_ASAP7_75t_SL
+
+proc join_sram_clocks {detached} {
+  global sram_clock_buffer macro_halo
+  set master [[ord::get_db] findMaster $sram_clock_buffer]
+  set text ""
+  set index 0
+  foreach entry $detached {
+    lassign $entry inst_name net_name
+    set inst [block_inst $inst_name]
+    set iterm [$inst findITerm clk]
+    set root [[block] findNet $net_name]
+    if {$root eq "NULL"} {
+      error "clock net $net_name of $inst_name is gone after the tree"
+    }
+    lassign [centre_of_box [$iterm getBBox]] px py
+    set best $root
+    set best_distance -1
+    foreach leaf [leaf_nets_below $root] {
+      set driver [net_driver $leaf]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [centre_of_box [[$driver getInst] getBBox]] dx dy
+      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set feed $best
+    set driver [net_driver $best]
+    if {$driver ne "NULL" && [is_clock_buffer [$driver getInst]]} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set feed [$input getNet]
+        }
+      }
+    }
+
+    # The buffer goes outside the macro's halo, level with the pin; the
+    # legalizer finds it a site.
+    set buffer_name clkbuf_sram_$index
+    set buffer [odb::dbInst_create [block] $master $buffer_name]
+    set net [odb::dbNet_create [block] clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    set macro_box [$inst getBBox]
+    set side [expr {$px - [$macro_box xMin] < [$macro_box xMax] - $px ? -1 : 1}]
+    set edge [expr {$side < 0 ? [$macro_box xMin] : [$macro_box xMax]}]
+    set x [expr {$edge + $side * [dbu [expr {$macro_halo + 1.0}]] - ($side < 0 ? [$master getWidth] : 0)}]
+    $buffer setLocation $x [expr {$py - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    append text [format "%-48s %-10s %-34s <- %-30s %6.1f um\n" $inst_name $buffer_name $net_name \
+      [$feed getName] [expr {$best_distance < 0 ? 0.0 : [microns $best_distance]}]]
+    incr index
+  }
+  return $text
+}
+
+# ----------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------
+
+proc stage_summary {} {
+  set cell_area [standard_cell_area]
+  set core [[block] getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set utilization [expr {100.0 * ($cell_area + [macro_area]) / $core_area}]
+  set slvt 0
+  set cells 0
+  set clock_buffers 0
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[string match clkbuf* [$inst getName]]} {
+      incr clock_buffers
+    }
+  }
+  set text ""
+  append text [format "%-24s %10d\n"       "Cells"            $cells]
+  append text [format "%-24s %10d\n"       "Clock buffers"    $clock_buffers]
+  append text [format "%-24s %10.1f um2\n" "Cell area"        $cell_area]
+  append text [format "%-24s %10.1f %%\n"  "Utilization"      $utilization]
+  append text [format "%-24s %10.1f %%\n"  "SLVT share"       [expr {100.0 * $slvt / max(1, $cells)}]]
+  append text [format "%-24s %10.1f ps\n"  "Worst setup slack" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  append text [format "%-24s %10.1f ps\n"  "Setup TNS"        [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  append text [format "%-24s %10.1f ps\n"  "Worst hold slack" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  append text [format "%-24s %10.1f ps\n"  "Hold TNS"         [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  return $text
+}
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+# Global-route capacity kept back on every layer, as the platform's own
+# setting
+set route_adjustment 0.25
+
+# Every row is filled: decaps first, then plain fillers for the gaps.
+set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# ----------------------------------------------------------------------
+# Top trunk
+# ----------------------------------------------------------------------
+
+# core_clk enters at the southwest corner. Its trunk runs east in the
+# south band, below the surface column, and north up the centre gap to
+# the die centre, where the tree builder starts the H to the lanes and the
+# spine. Points are buffer places in um; the wire between them may cross
+# the SRAMs on M5 and above.
+set trunk_buffer BUFx12f_ASAP7_75t_SL
+set trunk_points {{30 7.5} {75 7.5} {120 7.5} {165 20} {216 95} {216 150} {216 195}}
+
+proc build_trunk {port points} {
+  global trunk_buffer
+  set master [[ord::get_db] findMaster $trunk_buffer]
+  set source [[[block] findBTerm $port] getNet]
+  set sinks [lmap iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  set net $source
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set buffer [odb::dbInst_create [block] $master clkbuf_trunk_$index]
+    set next [odb::dbNet_create [block] clknet_trunk_$index]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net $next
+    incr index
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return [format "Trunk of %d buffers; %d sinks moved to %s\n" $index [llength $sinks] [$net getName]]
+}
+
+# ----------------------------------------------------------------------
+# Lane clock ports
+# ----------------------------------------------------------------------
+
+# The lanes' clock ports leave the tree builder's nets like the SRAMs',
+# and are fed by an H of their own from the trunk's end: one buffer in
+# each logic channel at the die's mid-height, and one beside each port.
+# The four branches are mirror images, so the ports are clocked alike.
+set lane_h_buffer  BUFx12f_ASAP7_75t_SL
+set lane_h_channel 8.0
+set lane_h_port    4.0
+
+proc detach_block_clocks {port} {
+  set detached {}
+  foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [is_sram $inst]} {
+      continue
+    }
+    set iterm [$inst findITerm $port]
+    lappend detached [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+proc place_clock_buffer {name net x y} {
+  global lane_h_buffer
+  set master [[ord::get_db] findMaster $lane_h_buffer]
+  set buffer [odb::dbInst_create [block] $master $name]
+  set output [odb::dbNet_create [block] clknet_[string range $name 7 end]]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+proc build_lane_h {source_net detached port} {
+  global lane_h_channel lane_h_port
+  set source [[block] findNet $source_net]
+  set die [[block] getDieArea]
+  set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
+  set sides {}
+  foreach entry $detached {
+    set iterm [[block_inst [lindex $entry 0]] findITerm $port]
+    lassign [centre_of_box [$iterm getBBox]] x y
+    dict lappend sides [expr {$x < $centre_x ? "west" : "east"}] [list $iterm $x $y]
+  }
+  set text ""
+  dict for {side ports} $sides {
+    set inward [expr {$side eq "west" ? 1 : -1}]
+    set xs [lmap entry $ports {lindex $entry 1}]
+    set side_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] + $inward * [dbu $lane_h_channel]}]
+    set side_net [place_clock_buffer clkbuf_lane_$side $source $side_x $centre_y]
+    foreach entry $ports {
+      lassign $entry iterm x y
+      set name [[$iterm getInst] getName]
+      set port_net [place_clock_buffer clkbuf_${name}_port $side_net [expr {$x + $inward * [dbu $lane_h_port]}] $y]
+      $iterm connect $port_net
+      append text [format "%-10s <- %-22s <- %s\n" $name [$port_net getName] [$side_net getName]]
+    }
+  }
+  return $text
+}
+
+# The top's registers are balanced to the lanes' registers: the lane
+# port arrival plus the lane's own mean latency from its view. Buffers
+# are added one at a time on the early side, in front of the register
+# tree or in front of the lane H, until the two means are within half a
+# buffer.
+proc clock_mean_ps {pins corner} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins {
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    lappend times [dict get $arrivals core_clk $corner]
+  }
+  return [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+}
+
+proc balance_lanes {source_net lane_latency corner} {
+  global lane_h_buffer
+  set master [[ord::get_db] findMaster $lane_h_buffer]
+  set ports [get_pins -of_objects [get_cells -filter "ref_name == acq_lane" *] -filter "name == core_clk"]
+  set source [[block] findNet $source_net]
+  set lane_loads [lmap iterm [$source getITerms] {
+    if {![string match clkbuf_lane_* [[$iterm getInst] getName]]} continue
+    set iterm
+  }]
+  set register_loads [lmap iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] || [string match clkbuf_lane_* [[$iterm getInst] getName]]} continue
+    set iterm
+  }]
+  lassign [centre_of_box [[[net_driver $source] getInst] getBBox]] x y
+  set text ""
+  set step 0
+  set heads [dict create registers $source lanes $source]
+  set loads [dict create registers $register_loads lanes $lane_loads]
+  while {1} {
+    estimate_parasitics -placement
+    set lane_mean [expr {[clock_mean_ps $ports $corner] + $lane_latency}]
+    set register_mean [mean_clock_arrival core_clk $corner]
+    set gap [expr {$lane_mean - $register_mean}]
+    append text [format "step %2d  lane ports + lane %7.1f ps  top registers %7.1f ps  gap %6.1f ps\n" \
+      $step $lane_mean $register_mean $gap]
+    if {abs($gap) < 8.0 || $step >= 30} {
+      break
+    }
+    set branch [expr {$gap > 0 ? "registers" : "lanes"}]
+    set buffer [odb::dbInst_create [block] $master clkbuf_balance_$step]
+    set net [odb::dbNet_create [block] clknet_balance_$step]
+    $net setSigType CLOCK
+    foreach iterm [dict get $loads $branch] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect [dict get $heads $branch]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set loads $branch [list [$buffer findITerm A]]
+    incr step
+  }
+  return $text
+}
