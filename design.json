@@ -9,8 +9,41 @@
     "rtl/common/sync_bit.sv",
     "rtl/common/reset_sync.sv",
     "rtl/lane/lane_pkg.sv",
-    "rtl/lane/*[!g].sv",
-    "rtl/top/*.sv"
+    "rtl/lane/acq_lane.sv",
+    "rtl/lane/carry_save_tree.sv",
+    "rtl/lane/chirp_generator.sv",
+    "rtl/lane/complex_multiplier.sv",
+    "rtl/lane/fft_address.sv",
+    "rtl/lane/fft_booth_encode.sv",
+    "rtl/lane/fft_butterfly.sv",
+    "rtl/lane/fft_carry_save.sv",
+    "rtl/lane/fft_engine.sv",
+    "rtl/lane/fft_product_sum.sv",
+    "rtl/lane/lane_control.sv",
+    "rtl/lane/load_pass.sv",
+    "rtl/lane/path_multipliers.sv",
+    "rtl/lane/phasor_address.sv",
+    "rtl/lane/phasor_rotate.sv",
+    "rtl/lane/post_pass.sv",
+    "rtl/lane/product_pass.sv",
+    "rtl/lane/ramp_generator.sv",
+    "rtl/lane/spec_pass.sv",
+    "rtl/lane/table_lookup.sv",
+    "rtl/lane/working_buffer.sv",
+    "rtl/top/block_reader.sv",
+    "rtl/top/capture_control.sv",
+    "rtl/top/code_generator.sv",
+    "rtl/top/dunker_acq.sv",
+    "rtl/top/playback_assembler.sv",
+    "rtl/top/reference_broadcast.sv",
+    "rtl/top/reg_port_bridge.sv",
+    "rtl/top/register_file.sv",
+    "rtl/top/reset_control.sv",
+    "rtl/top/sample_packer.sv",
+    "rtl/top/search_core.sv",
+    "rtl/top/sequencer.sv",
+    "rtl/top/spectrum_store.sv",
+    "rtl/top/surface_unit.sv"
   ],
   "inc": [],
   "clocks": [
