@@ -43,13 +43,14 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: synth floorplan pdn place cts route final gds views check-floorplan check-floorplan-fault flow-clean
+.PHONY: synth floorplan pdn place cts grt route final gds views check-floorplan check-floorplan-fault flow-clean
 
 synth:     $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
 pdn:       $(LEVEL_DIR)/3_pdn.odb
 place:     $(LEVEL_DIR)/4_place.odb
 cts:       $(LEVEL_DIR)/5_cts.odb
+grt:       $(LEVEL_DIR)/6_grt.odb
 route:     $(LEVEL_DIR)/6_route.odb
 final:     $(LEVEL_DIR)/final.odb
 gds:       $(LEVEL_DIR)/final.gds
@@ -67,6 +68,7 @@ SOURCES_floorplan := flow/floorplan.tcl $(FLOW_COMMON)
 SOURCES_pdn       := flow/pdn.tcl flow/pdn_top.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_place     := flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_cts       := flow/cts.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+SOURCES_grt       := flow/grt.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_route     := flow/route.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_final     := flow/final.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_views     := flow/views.tcl $(FLOW_COMMON) constraints/acq_lane.func.sdc
@@ -105,7 +107,10 @@ $(LEVEL_DIR)/4_place.odb: $(LEVEL_DIR)/3_pdn.odb $(STAMP_DIR)/place.sum
 $(LEVEL_DIR)/5_cts.odb: $(LEVEL_DIR)/4_place.odb $(STAMP_DIR)/cts.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/cts.tcl,5_cts)
 
-$(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/5_cts.odb $(STAMP_DIR)/route.sum
+$(LEVEL_DIR)/6_grt.odb: $(LEVEL_DIR)/5_cts.odb $(STAMP_DIR)/grt.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/grt.tcl,6_grt)
+
+$(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/6_grt.odb $(STAMP_DIR)/route.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/route.tcl,6_route)
 
 $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/6_route.odb $(STAMP_DIR)/final.sum
