@@ -14,20 +14,27 @@ include tests/unit/lane/lane.mk
 include tests/unit/shell/shell.mk
 include tests/unit/search/search.mk
 include flow/flow.mk
+include tests/scan/scan.mk
+include tests/reset/reset.mk
 
 # ----------------------------------------------------------------------
 # Entry points
 # ----------------------------------------------------------------------
 
-.PHONY: help test unit ci
+.PHONY: help test unit ci signoff
 
 help:
 	@echo "make test        continuous-integration steps (scripts/ci_steps.sh)"
 	@echo "make model-check reference model checks"
 	@echo "make unit        unit tests of the RTL units"
 	@echo "make place LEVEL=acq_lane|dunker_acq   flow through placement"
+	@echo "make gds LEVEL=acq_lane|dunker_acq     flow to GDS"
+	@echo "make signoff     both levels to GDS, sign-off and the project's checks"
 
 unit: unit-fft unit-lane unit-shell unit-search
 
 test ci:
 	scripts/ci_steps.sh
+
+signoff:
+	scripts/signoff_steps.sh

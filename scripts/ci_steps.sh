@@ -39,7 +39,7 @@ step unit_shell      make unit-shell
 step unit_search     make unit-search
 
 # Sign-off groups that need only the sources
-step signoff_bench   signoff run signoff/dunker_acq.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+step signoff_bench   signoff run signoff/dunker_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 
 # Lane flow through global placement, with the early sign-off and the floorplan check
 step lane_place      make place LEVEL=acq_lane

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# signoff_steps.sh
+# Both levels to GDS, sign-off and the project's checks
+# ----------------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/signoff_steps
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_names=()
+jobs=${SIGNOFF_JOBS:-8}
+
+# Every step runs even if an earlier one failed, so that one run lists
+# every miss. A level's sign-off that cannot start because its layout is
+# missing fails like any other step.
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== $name: $*"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failed_names+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+    tail -n 30 "$log_dir/$name.log"
+  fi
+}
+
+# Lane
+step lane_gds        make gds LEVEL=acq_lane
+step lane_views      make views
+step lane_signoff    signoff run signoff/acq_lane.toml -j "$jobs"
+
+# Top
+step top_gds         make gds LEVEL=dunker_acq
+step top_signoff     signoff run signoff/dunker_acq.toml -j "$jobs"
+
+# Project's own checks
+step scan_lane       make scan-shift LEVEL=acq_lane
+step scan_top        make scan-shift LEVEL=dunker_acq
+step scan_fault      make scan-shift-fault
+step reset_check     make reset-check
+step reset_fault     make reset-check-fault
+step flat_timing     make check-flat-timing
+step clocks          make check-clocks
+step shares          make check-shares
+step ir              make check-ir
+step cap_whatif      make check-cap-whatif
+step checks_faults   make checks-faults
+
+echo
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failed_names[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
