@@ -16,6 +16,7 @@ include tests/unit/search/search.mk
 include flow/flow.mk
 include tests/scan/scan.mk
 include tests/reset/reset.mk
+include tests/checks/checks.mk
 
 # ----------------------------------------------------------------------
 # Entry points

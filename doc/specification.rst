@@ -557,3 +557,51 @@ of input and output delay, counted from the mean clock arrival. For hold,
 an input may arrive at the mean arrival itself (a minimum delay of 0), and
 an output must not reach the top before 25 ps (a minimum output delay of
 -25 ps).
+
+7.6 Clock trees
+---------------
+
+``core_clk`` enters at the southwest corner. Seven BUFx12f buffers carry
+it east along the south band, below the west surface column and up the
+centre gap to the die centre. From there the tree builder makes the H to
+the spine's registers, the surface columns and the centre column, and an
+H of the flow's own feeds the four lane clock ports: one buffer in each
+logic channel at the die's mid-height and one beside each port, the four
+branches mirror images of each other. The SRAMs' clock pins are not
+balanced by the tree builder. Each gets a buffer of its own beside the
+pin, fed from one level above the nearest register leaf, so that it is
+clocked at the depth of the registers around it.
+
+The lanes are one hardened block, so their inner latencies are equal. The
+top's registers are balanced to the lane port arrival plus the lane's mean
+latency from its port to its registers, which the lane's timing view
+gives. Buffers are added in front of the top's register tree, or of the
+lane H, until the two means agree within 8 ps. The insertion budgets are
+given in the next table, at the slow corner.
+
+=====================================  ==========
+Part                                   Budget
+=====================================  ==========
+Pin to a lane clock port, driver in    340 ps
+Lane clock port to lane registers      210 ps
+Balancing spread and kit-update rise   50 ps
+Pin to any core register               600 ps
+Skew over all core registers, flat     100 ps
+=====================================  ==========
+
+Clock buffers are SLVT, from BUFx4f to BUFx12f, and the flow models clock
+wires on M5. In the lane's SDC the clock port is driven by a drive-8
+clock buffer, as the top's tree drives it.
+
+7.7 Supply feed points
+----------------------
+
+Power enters the top through flip-chip bumps on M9. The bumps stand in a
+40 um array over the die, with VDD and VSS alternating in a checkerboard,
+so that each rail has a bump every 80 um along its own M9 straps, which
+run at a pitch of 40 um. A bump's 16 um pad is modelled as three feed
+points on the strap under it, 6 um apart. This gives 55 bumps a rail on
+the 431.89 by 389.34 um die, and the sign-off drop analysis of the top is
+fed at exactly these points. The lane's analysis is fed where the top's
+M6 straps cross its M5 power pins (Section 7.3): 442 points a rail.
+Both lists are generated from the top's power grid by the flow.

@@ -1,0 +1,375 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# checks.py
+# Runs and judges the project's own layout checks
+# ----------------------------------------------------------------------
+
+import argparse
+import concurrent.futures
+import functools
+import json
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+# ----------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------
+
+SLACK_MIN_PS = 0.0
+INSERTION_MAX_PS = 600.0
+SKEW_MAX_PS = 100.0
+LANE_PORT_MAX_PS = 340.0
+LANE_INSIDE_MAX_PS = 210.0
+SLVT_SHARE_MAX_PCT = 35.0
+IR_DROP_MAX_PCT = 2.5
+
+# The routed lane must read the utilization that its outline was sized
+# for, within the floorplan's window.
+LANE_UTILIZATION_PCT = 54.0
+LANE_UTILIZATION_WINDOW_PCT = 2.0
+
+# ----------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------
+
+CORNERS = ("slow", "fast")
+MODES = ("func", "shift")
+LEVELS = ("acq_lane", "dunker_acq")
+SCRIPTS = Path(__file__).resolve().parent
+SESSION_TIMEOUT_S = int(os.environ.get("CHECK_TIMEOUT", "2400"))
+
+
+class CannotRun(Exception):
+    pass
+
+
+def verdict(name, passed, figure, limit):
+    print(f"CHECK {name} {'PASS' if passed else 'FAIL'} {figure} {limit}")
+    return 0 if passed else 1
+
+
+def not_run(name, reason, limit):
+    print(f"{name}: cannot run: {reason}")
+    return verdict(name, False, "no-figure", limit)
+
+
+# ----------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------
+
+def run_session(tool, script, out, variables):
+    out.mkdir(parents=True, exist_ok=True)
+    for stale in ("result.tsv", "session.log"):
+        (out / stale).unlink(missing_ok=True)
+    environment = dict(os.environ, CHECK_OUT=str(out), **variables)
+    command = [tool, "-no_init", "-threads", "1", "-exit", str(script)]
+    if tool == "sta":
+        command.insert(1, "-no_splash")
+    log = out / "session.log"
+    try:
+        with open(log, "w") as stream:
+            status = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT,
+                                    env=environment, timeout=SESSION_TIMEOUT_S).returncode
+    except subprocess.TimeoutExpired:
+        raise CannotRun(f"{out.name}: timed out after {SESSION_TIMEOUT_S} s, see {log}")
+    except FileNotFoundError:
+        raise CannotRun(f"{tool} is not installed")
+    if status != 0:
+        raise CannotRun(f"{out.name}: {tool} exited with {status}: {last_error(log)}")
+    return read_result(out)
+
+
+def last_error(log):
+    lines = [line.strip() for line in open(log, errors="replace") if re.match(r"\s*(\[ERROR|Error)", line)]
+    return lines[-1] if lines else f"see {log}"
+
+
+# result.tsv holds one figure a line: a key, optional qualifiers and a
+# value, and ends with 'complete 1'.
+def read_result(out):
+    path = out / "result.tsv"
+    if not path.exists():
+        raise CannotRun(f"{out.name}: no {path.name}")
+    rows = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+    if not rows or rows[-1] != ["complete", "1"]:
+        raise CannotRun(f"{out.name}: {path.name} is incomplete")
+    figures = {}
+    for row in rows[:-1]:
+        if len(row) < 2:
+            raise CannotRun(f"{out.name}: unreadable line {row!r}")
+        try:
+            value = float(row[-1])
+        except ValueError:
+            raise CannotRun(f"{out.name}: unreadable value in {row!r}")
+        figures[tuple(row[:-1]) if len(row) > 2 else row[0]] = value
+    return figures
+
+
+def run_all(jobs, threads):
+    with concurrent.futures.ThreadPoolExecutor(max_workers=threads) as pool:
+        futures = {name: pool.submit(job) for name, job in jobs.items()}
+        results, errors = {}, []
+        for name, future in futures.items():
+            try:
+                results[name] = future.result()
+            except CannotRun as error:
+                errors.append(str(error))
+    if errors:
+        raise CannotRun("; ".join(errors))
+    return results
+
+
+# ----------------------------------------------------------------------
+# SPEF audit
+# ----------------------------------------------------------------------
+
+# OpenSTA reads an internal node 'NET:N' of a port net as pin N of an
+# instance when a register has the port's name, and drops the node. Only
+# that case is accepted: every other SPEF warning stops the check.
+@functools.lru_cache(maxsize=None)
+def spef_names(path):
+    names, ports, section = {}, set(), None
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] in ("*NAME_MAP", "*PORTS"):
+                section = words[0]
+            elif words[0] == "*D_NET":
+                break
+            elif section == "*NAME_MAP" and len(words) == 2 and words[0][1:].isdigit():
+                names[words[0]] = words[1].replace("\\", "")
+            elif section == "*PORTS" and not re.match(r"\*[A-Z]", words[0]):
+                ports.add(names.get(words[0], words[0]).replace("\\", ""))
+            else:
+                section = None
+    return names, ports
+
+
+def audit_spef_warnings(log):
+    dropped = 0
+    pattern = re.compile(r"Warning \d+: (\S+\.spef) line \d+, pin (\S+):\d+ not found\.")
+    for line in open(log, errors="replace"):
+        if ".spef" not in line:
+            continue
+        match = pattern.search(line)
+        if match:
+            names, ports = spef_names(match.group(1))
+            net = names.get(match.group(2), match.group(2)).replace("\\", "")
+        if not match or net not in ports:
+            raise CannotRun(f"unexpected SPEF message in {log}: {line.strip()}")
+        dropped += 1
+    return dropped
+
+
+# ----------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------
+
+def flat_timing(arguments):
+    name, limit = "flat-timing", f">={SLACK_MIN_PS:g}ps"
+    root = Path(arguments.out)
+
+    def session(mode, corner):
+        out = root / f"{mode}_{corner}"
+        figures = run_session("sta", SCRIPTS / "flat_timing.tcl", out,
+                              {"CHECK_MODE": mode, "CHECK_CORNER": corner, "LEVEL": "dunker_acq"})
+        figures["dropped_nodes"] = audit_spef_warnings(out / "session.log")
+        return figures
+
+    jobs = {(mode, corner): (lambda m=mode, c=corner: session(m, c)) for mode in MODES for corner in CORNERS}
+    try:
+        results = run_all(jobs, arguments.threads)
+    except CannotRun as error:
+        return not_run(name, error, limit)
+
+    print(f"{'mode':6} {'corner':6} {'setup wns':>10} {'setup tns':>12} {'fail':>6} {'hold wns':>10} {'hold tns':>12} {'fail':>6}")
+    worst = None
+    for (mode, corner), figures in results.items():
+        print(f"{mode:6} {corner:6} {figures['setup_wns_ps']:10.1f} {figures['setup_tns_ps']:12.1f} "
+              f"{figures['setup_violators']:6.0f} {figures['hold_wns_ps']:10.1f} {figures['hold_tns_ps']:12.1f} "
+              f"{figures['hold_violators']:6.0f}")
+        if figures["partial_drivers"]:
+            print(f"  note: {figures['partial_drivers']:.0f} port nets partly annotated "
+                  f"({figures['dropped_nodes']} SPEF nodes named like a register dropped)")
+        for kind in ("setup", "hold"):
+            slack = figures[f"{kind}_wns_ps"]
+            if worst is None or slack < worst[0]:
+                worst = (slack, kind, mode, corner)
+    slack, kind, mode, corner = worst
+    print(f"worst: {kind} in {mode} at {corner}; paths in {root}/{mode}_{corner}/{kind}_paths.txt")
+    return verdict(name, slack >= SLACK_MIN_PS, f"worst_slack={slack:.1f}ps", limit)
+
+
+# ----------------------------------------------------------------------
+# Clock insertion and skew
+# ----------------------------------------------------------------------
+
+def clocks(arguments):
+    name = "clocks"
+    limit = (f"insertion<={INSERTION_MAX_PS:g}ps,skew<={SKEW_MAX_PS:g}ps,"
+             f"port<={LANE_PORT_MAX_PS:g}ps,inside<={LANE_INSIDE_MAX_PS:g}ps")
+    root = Path(arguments.out)
+
+    def session(corner):
+        figures = run_session("sta", SCRIPTS / "clocks.tcl", root / corner,
+                              {"CHECK_CORNER": corner, "LEVEL": "dunker_acq"})
+        audit_spef_warnings(root / corner / "session.log")
+        return figures
+
+    jobs = {corner: (lambda c=corner: session(c)) for corner in CORNERS}
+    try:
+        results = run_all(jobs, arguments.threads)
+    except CannotRun as error:
+        return not_run(name, error, limit)
+
+    if os.environ.get("CHECK_CLOCK_TREE_BUILT") != "1":
+        print("note: the inputs have no clock tree, so these are the delays of the untreed clock net")
+    passed, summary = True, []
+    for corner, figures in results.items():
+        ports = {key[1]: value for key, value in figures.items() if isinstance(key, tuple) and key[0] == "port_ps"}
+        inside = {key[1]: value for key, value in figures.items() if isinstance(key, tuple) and key[0] == "inside_ps"}
+        if len(ports) != 4 or ports.keys() != inside.keys():
+            return not_run(name, f"{corner}: expected four lane ports, found {sorted(ports)}", limit)
+        print(f"{corner}: {figures['registers']:.0f} registers, insertion {figures['insertion_ps']:.1f} ps, "
+              f"skew {figures['skew_ps']:.1f} ps")
+        for lane in sorted(ports):
+            print(f"  {lane}: port {ports[lane]:.1f} ps, inside {inside[lane]:.1f} ps")
+        spread = max(ports.values()) - min(ports.values())
+        print(f"  lane clock port spread {spread:.1f} ps (reported, not judged)")
+        figures_ok = (figures["insertion_ps"] <= INSERTION_MAX_PS and figures["skew_ps"] <= SKEW_MAX_PS
+                      and max(ports.values()) <= LANE_PORT_MAX_PS and max(inside.values()) <= LANE_INSIDE_MAX_PS)
+        passed = passed and figures_ok
+        summary.append(f"{corner}:insertion={figures['insertion_ps']:.1f}ps,skew={figures['skew_ps']:.1f}ps,"
+                       f"port={max(ports.values()):.1f}ps,inside={max(inside.values()):.1f}ps")
+    return verdict(name, passed, ";".join(summary), limit)
+
+
+# ----------------------------------------------------------------------
+# SLVT share and lane utilization
+# ----------------------------------------------------------------------
+
+def shares(arguments):
+    name = "shares"
+    low = LANE_UTILIZATION_PCT - LANE_UTILIZATION_WINDOW_PCT
+    high = LANE_UTILIZATION_PCT + LANE_UTILIZATION_WINDOW_PCT
+    limit = f"slvt<={SLVT_SHARE_MAX_PCT:g}%,lane_utilization={low:g}..{high:g}%"
+    root = Path(arguments.out)
+    databases = {"acq_lane": arguments.lane_odb, "dunker_acq": arguments.top_odb}
+    jobs = {level: (lambda l=level: run_session("openroad", SCRIPTS / "shares.tcl", root / l,
+                                                {"CHECK_ODB": databases[l], "LEVEL": l}))
+            for level in LEVELS}
+    try:
+        results = run_all(jobs, arguments.threads)
+    except CannotRun as error:
+        return not_run(name, error, limit)
+
+    passed, summary = True, []
+    for level in LEVELS:
+        figures = results[level]
+        if figures["cells"] <= 0:
+            return not_run(name, f"{level}: no standard cells counted", limit)
+        share = 100.0 * figures["slvt_cells"] / figures["cells"]
+        print(f"{level}: {figures['slvt_cells']:.0f} SLVT of {figures['cells']:.0f} cells, {share:.1f}%")
+        passed = passed and share <= SLVT_SHARE_MAX_PCT
+        summary.append(f"{level}_slvt={share:.1f}%")
+    lane = results["acq_lane"]
+    core = lane["core_area_um2"]
+    utilization = 100.0 * (lane["cell_area_um2"] + lane["tap_area_um2"] + lane["macro_area_um2"]) / core
+    standard = 100.0 * (lane["cell_area_um2"] + lane["tap_area_um2"]) / (core - lane["macro_area_um2"])
+    print(f"acq_lane: utilization {utilization:.1f}% (cells, taps and macros over the core), "
+          f"{standard:.1f}% of the core outside the macros (reported, not judged)")
+    passed = passed and low <= utilization <= high
+    summary.append(f"lane_utilization={utilization:.1f}%")
+    return verdict(name, passed, ",".join(summary), limit)
+
+
+# ----------------------------------------------------------------------
+# Static IR drop of the two levels
+# ----------------------------------------------------------------------
+
+def ir(arguments):
+    name, limit = "ir", f"<={IR_DROP_MAX_PCT:g}%"
+    drops = {}
+    for level, path in (("acq_lane", arguments.lane_report), ("dunker_acq", arguments.top_report)):
+        try:
+            with open(path) as stream:
+                report = json.load(stream)
+        except (OSError, ValueError) as error:
+            return not_run(name, f"{level}: {error}", limit)
+        if report.get("top") != level:
+            return not_run(name, f"{path} is a report of {report.get('top')!r}, not {level}", limit)
+        value = report.get("figures", {}).get("ir_drop_pct")
+        if not isinstance(value, (int, float)) or isinstance(value, bool):
+            return not_run(name, f"{path} has no figure ir_drop_pct", limit)
+        drops[level] = float(value)
+        print(f"{level}: worst static drop {value:.3f}% of the supply ({path})")
+
+    # Each level's figure is its worst supply net, so the sum bounds the
+    # drop of every rail from the top's feed to a lane cell.
+    total = sum(drops.values())
+    return verdict(name, total <= IR_DROP_MAX_PCT, f"sum={total:.3f}%", limit)
+
+
+# ----------------------------------------------------------------------
+# Capacitance what-if
+# ----------------------------------------------------------------------
+
+def cap_whatif(arguments):
+    name, limit = "cap-whatif", f">={SLACK_MIN_PS:g}ps"
+    root = Path(arguments.out)
+    databases = {"acq_lane": arguments.lane_odb, "dunker_acq": arguments.top_odb}
+    checks = {"slow": "setup", "fast": "hold"}
+    variants = ("base", "raised")
+
+    def session(level, corner, variant):
+        return run_session("openroad", SCRIPTS / "cap_whatif.tcl", root / f"{level}_{corner}_{variant}",
+                           {"LEVEL": level, "CHECK_ODB": databases[level], "CHECK_CORNER": corner,
+                            "CHECK_VARIANT": variant})
+
+    jobs = {(level, corner, variant): (lambda l=level, c=corner, v=variant: session(l, c, v))
+            for level in LEVELS for corner in CORNERS for variant in variants}
+    try:
+        results = run_all(jobs, arguments.threads)
+    except CannotRun as error:
+        return not_run(name, error, limit)
+
+    print(f"{'level':11} {'check':6} {'corner':6} {'base':>8} {'raised':>8} {'change':>8}  ps")
+    worst = None
+    for level in LEVELS:
+        for corner, kind in checks.items():
+            base = results[(level, corner, "base")][f"{kind}_wns_ps"]
+            raised = results[(level, corner, "raised")][f"{kind}_wns_ps"]
+            print(f"{level:11} {kind:6} {corner:6} {base:8.1f} {raised:8.1f} {raised - base:8.1f}")
+            if worst is None or raised < worst:
+                worst = raised
+    method = results[(LEVELS[0], "slow", "raised")].get("method_extracted")
+    print("parasitics: " + ("extracted with a copy of the rules, M2 to M5 capacitance raised"
+                            if method else "placement estimate with the wire capacitance raised on every layer"))
+    return verdict(name, worst >= SLACK_MIN_PS, f"worst_raised_slack={worst:.1f}ps", limit)
+
+
+# ----------------------------------------------------------------------
+# Entry
+# ----------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("check", choices=["flat-timing", "clocks", "shares", "ir", "cap-whatif"])
+    parser.add_argument("--out", default="build/checks/run")
+    parser.add_argument("--threads", type=int, default=1)
+    parser.add_argument("--lane-odb")
+    parser.add_argument("--top-odb")
+    parser.add_argument("--lane-report")
+    parser.add_argument("--top-report")
+    arguments = parser.parse_args()
+    handlers = {"flat-timing": flat_timing, "clocks": clocks, "shares": shares, "ir": ir, "cap-whatif": cap_whatif}
+    sys.exit(handlers[arguments.check](arguments))
+
+
+if __name__ == "__main__":
+    main()
