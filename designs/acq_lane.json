@@ -83,7 +83,9 @@
   "model": "model/acq_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "fakeram_256x128",
+    "fakeram7_2048x39"
   ],
   "platform": "asap7",
   "flow": {

@@ -605,3 +605,15 @@ the 431.89 by 389.34 um die, and the sign-off drop analysis of the top is
 fed at exactly these points. The lane's analysis is fed where the top's
 M6 straps cross its M5 power pins (Section 7.3): 442 points a rail.
 Both lists are generated from the top's power grid by the flow.
+
+8. RTL freeze
+=============
+
+The RTL is frozen at commit 9452cc9, the last commit that changed a file
+under ``rtl/``. The clock-tree and routing reports of both levels called
+for no RTL change: the top's 39-bit peak comparison, which missed the
+cycle by 20.2 ps at placement, met it after gate sizing on the built tree;
+the top's worst setup slack at global route was +7.2 ps. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, and its commit records
+that reason. The bench's line and branch coverage is checked in CI from
+the freeze on.

@@ -7,6 +7,10 @@ source flow/common.tcl
 source flow/image.tcl
 source flow/clock.tcl
 
+# Detailed routing is most of a level's run time and takes seven
+# threads, a fixed count so that it repeats.
+set_thread_count 7
+
 load_checkpoint_corners 6_grt
 set ::clock_tree_built 1
 read_constraints

@@ -53,6 +53,13 @@ name = "fakeram_256x64"
 [[macro]]
 name = "fakeram7_256x32"
 
+# The top's memories, for the bench, which runs the lane where it stands
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
