@@ -71,7 +71,7 @@ puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
-filler_placement $fill_masters
+filler_placement [concat $fill_masters [string map {_L _SL} $fill_masters]]
 global_connect
 check_placement -verbose
 

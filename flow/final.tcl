@@ -27,4 +27,4 @@ puts [stage_summary]
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog -remove_cells [list $tap_master {*}$fill_masters] $build_dir/final.v
+write_verilog -remove_cells [list $tap_master {*}$fill_masters {*}[string map {_L _SL} $fill_masters]] $build_dir/final.v

@@ -24,6 +24,7 @@ if {![grt::have_routes]} {
   error "6_grt holds no global routes"
 }
 detailed_route -output_drc $report_dir/6_route_drc.rpt -droute_end_iter 64 -verbose 1
+write_checkpoint 6_droute
 
 # ASAP7's technology LEF has no antenna rules; the check runs and its
 # report is kept.
@@ -33,7 +34,8 @@ check_antennas -report_file $report_dir/6_route_antennas.txt
 # Fill
 # ----------------------------------------------------------------------
 
-filler_placement $fill_masters
+# Each Vt's rows take that Vt's fill.
+filler_placement [concat $fill_masters [string map {_L _SL} $fill_masters]]
 global_connect
 check_placement -verbose
 

@@ -23,13 +23,28 @@ dunker_acq_place_r1    dunker_acq  a6fcc8d   placement   -89.1 ps   -1.16   +26.
 dunker_acq_place_r2    dunker_acq  dfb7c46   placement   -57.9 ps   -0.08   +24.9 ps   0         3,648.7 um2
 dunker_acq_place_r3    dunker_acq  b6736d9   placement   -20.2 ps   -0.33   +21.2 ps   0         3,687.5 um2
 dunker_acq_place_r4    dunker_acq  22451d4   placement   -20.2 ps   -0.33   +21.2 ps   0         3,687.5 um2
+acq_lane_cts_r1        acq_lane    4d21895   clock tree  -90.9 ps   -1.87   +7.5 ps    -         6,298.5 um2
+acq_lane_cts_r2        acq_lane    4d21895   clock tree  +11.6 ps   0.0     +7.6 ps    -         6,251.2 um2
+dunker_acq_cts_r1      dunker_acq  4d21895   clock tree  +6.7 ps    0.0     +3.1 ps    -         4,050.6 um2
+dunker_acq_cts_r2      dunker_acq  4d21895   clock tree  +8.6 ps    0.0     +7.7 ps    -         3,981.2 um2
+acq_lane_grt_r1        acq_lane    4d21895   global rt   -4.5 ps    -0.01   +9.1 ps    0         6,302.8 um2
+dunker_acq_grt_r1      dunker_acq  4d21895   global rt   +7.2 ps    0.0     +9.9 ps    0         4,025.2 um2
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
-TNS is in ns. No run has reached detailed routing, so no DRC count exists
-yet. The records are ``acq_lane_place_r1.rst``, ``acq_lane_place_r2.rst``,
+TNS is in ns. From the clock tree on, setup is at the slow corner and
+hold at the fast corner, with propagated clocks; clock-tree figures use
+placement parasitics and global-route figures the router's estimates. The
+clock-tree runs were made before the commit that holds their scripts'
+final form, from the working tree later committed as 4d21895; runs 1 of
+each level used the earlier forms that their records describe. The
+placement checkpoints under them are from placement runs 3 (lane) and 4
+(top), made on commit 22451d4 with the lane's clock port driven by a port
+buffer in the SDC. The records are ``acq_lane_place_r1.rst``, ``acq_lane_place_r2.rst``,
 ``acq_lane_place_r3.rst``,
 ``dunker_acq_place_r2.rst`` (runs 1 and 2 of the top) and
-``dunker_acq_place_r3.rst``. Run 4 of the top repeated run 3 with the
+``dunker_acq_place_r3.rst``, ``acq_lane_cts_r2.rst`` and
+``dunker_acq_cts_r2.rst`` (runs 1 and 2 of each level's clock tree) and
+``route_r1.rst`` (the first detailed routes, stopped by a time-out). Run 4 of the top repeated run 3 with the
 rewritten spectrum store and the supply connection of repair cells; its
 figures are the same, and the floorplan check passes on it. The pictures ``acq_lane_place.png`` and
 ``dunker_acq_place.png`` are of the last run of each level.
