@@ -610,10 +610,14 @@ Both lists are generated from the top's power grid by the flow.
 =============
 
 The RTL is frozen at commit 9452cc9, the last commit that changed a file
-under ``rtl/``. The clock-tree and routing reports of both levels called
-for no RTL change: the top's 39-bit peak comparison, which missed the
-cycle by 20.2 ps at placement, met it after gate sizing on the built tree;
-the top's worst setup slack at global route was +7.2 ps. From the freeze on, an RTL change needs a
-reason from a report, a review or a failing test, and its commit records
-that reason. The bench's line and branch coverage is checked in CI from
-the freeze on.
+under ``rtl/``. From the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, and its commit records that reason.
+The bench's line and branch coverage is checked in CI from the freeze on.
+
+At the freeze the lane met the cycle after routing. The top's 39-bit peak
+comparison, which missed the cycle by 20.2 ps at placement, met it on the
+built tree (+7.2 ps at global route) but misses it by 49.2 ps after
+detailed routing, with the flow's own extraction. Timing repair on the
+routed database comes first; if it cannot close the path, a register
+after the comparison is the first change after the freeze, with that
+report as its reason.

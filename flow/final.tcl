@@ -15,6 +15,11 @@ read_constraints
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
 
+# The timer sees the extraction only once it is read back, at each corner
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
+
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 1 > $report_dir/7_final_setup.txt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \

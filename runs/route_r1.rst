@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
 .. route_r1.rst
-.. First detailed routes of both levels, lost to a time-out and to fill
+.. Detailed routes of both levels: two lost, the third complete
 .. ----------------------------------------------------------------------
 
 ==================================
-Detailed routing, runs 1 and 2
+Detailed routing, runs 1 to 3
 ==================================
 
 Both levels were routed from their global-route checkpoints with four
@@ -48,3 +48,35 @@ The top was stopped by hand, since it would have ended the same way.
 Run 3 writes a checkpoint right after detailed routing, and fills with
 both Vts' cells; fill with both lists was tried first on the lane's
 global-route checkpoint (102,912 fill cells, placement check clean).
+
+Run 3 routed both levels with the fixed script. The lane repeated run 2's
+iterations and ended with no violation (about 74 minutes, seven threads).
+The top reached one violation in its seventh iteration and kept it to the
+router's 64th and last:
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+        srcs: net:_14188_ net:_14221_
+        bbox = (226.8910, 159.1360) - (226.9080, 159.1580) on Layer M1
+
+The top took 1 h 43 min of detailed routing. Its wire length is 334,389 um
+with 283,134 vias. After routing, the flow's own extraction (OpenRCX with
+the platform's rules) gives these figures:
+
+==========================  ==========  ==========
+Figure                      Lane        Top
+==========================  ==========  ==========
+Worst setup slack (slow)    +11.2 ps    -49.2 ps
+Worst hold slack (fast)     -1.2 ps     -8.3 ps
+Router violations           0           1
+Antenna violations          0           0
+==========================  ==========  ==========
+
+The lane's hold miss is one SRAM address input of buffer A's bank 2. The
+top's setup misses are the peak comparison (``peak_value`` to
+``peak_bin`` and ``peak_hyp``); its hold misses are surface and spectrum
+SRAM inputs and one scan input. A make of the lane's GDS after run 3 found
+its routing stamp older than the fill change and started routing again;
+it was stopped before it wrote anything, and the stamp was renewed.
+

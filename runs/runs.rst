@@ -29,22 +29,35 @@ dunker_acq_cts_r1      dunker_acq  4d21895   clock tree  +6.7 ps    0.0     +3.1
 dunker_acq_cts_r2      dunker_acq  4d21895   clock tree  +8.6 ps    0.0     +7.7 ps    -         3,981.2 um2
 acq_lane_grt_r1        acq_lane    4d21895   global rt   -4.5 ps    -0.01   +9.1 ps    0         6,302.8 um2
 dunker_acq_grt_r1      dunker_acq  4d21895   global rt   +7.2 ps    0.0     +9.9 ps    0         4,025.2 um2
+acq_lane_route_r3      acq_lane    2469e83   routed      +11.2 ps   0.0     -1.2 ps    0 DRC     -
+dunker_acq_route_r3    dunker_acq  2469e83   routed      -49.2 ps   -1.08   -8.3 ps    1 DRC     -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
-hold at the fast corner, with propagated clocks; clock-tree figures use
-placement parasitics and global-route figures the router's estimates. The
-clock-tree runs were made before the commit that holds their scripts'
-final form, from the working tree later committed as 4d21895; runs 1 of
-each level used the earlier forms that their records describe. The
-placement checkpoints under them are from placement runs 3 (lane) and 4
-(top), made on commit 22451d4 with the lane's clock port driven by a port
-buffer in the SDC. The records are ``acq_lane_place_r1.rst``, ``acq_lane_place_r2.rst``,
-``acq_lane_place_r3.rst``,
-``dunker_acq_place_r2.rst`` (runs 1 and 2 of the top) and
+hold at the fast corner, with propagated clocks. Clock-tree figures use
+placement parasitics, global-route figures the router's estimates, and
+routed figures the flow's own extraction.
+
+The clock-tree runs were made from the working tree later committed as
+4d21895; runs 1 of each level used the earlier forms that their records
+describe. The placement checkpoints under them are from placement runs 3
+(lane) and 4 (top), made on commit 22451d4, when the lane's SDC still
+drove its clock port by a port buffer. Routing run 3 used the routing
+script of commit 2469e83 and the final stage of the commit after it,
+which reads the extraction back at both corners. The top was routed on
+the lane's views from its clock-tree run 2, and its final stage read the
+views from the routed lane. The routed cell areas are in the sign-off
+runs, since the flow's summary counts fill.
+
+Placement run 4 of the top repeated run 3 with the rewritten spectrum
+store and the supply connection of repair cells; its figures are the
+same, and the floorplan check passes on it.
+
+The records are ``acq_lane_place_r1.rst`` to ``acq_lane_place_r3.rst``,
+``dunker_acq_place_r2.rst`` (runs 1 and 2 of the top),
 ``dunker_acq_place_r3.rst``, ``acq_lane_cts_r2.rst`` and
-``dunker_acq_cts_r2.rst`` (runs 1 and 2 of each level's clock tree) and
-``route_r1.rst`` (the first detailed routes, stopped by a time-out). Run 4 of the top repeated run 3 with the
-rewritten spectrum store and the supply connection of repair cells; its
-figures are the same, and the floorplan check passes on it. The pictures ``acq_lane_place.png`` and
-``dunker_acq_place.png`` are of the last run of each level.
+``dunker_acq_cts_r2.rst`` (runs 1 and 2 of each level's clock tree), and
+``route_r1.rst`` (detailed routing, runs 1 to 3). The pictures
+``acq_lane_place.png`` and ``dunker_acq_place.png`` are of the last
+placement run of each level, and ``acq_lane_route.png`` and
+``dunker_acq_route.png`` of routing run 3.

@@ -8,7 +8,7 @@ rate hypothesis, in four Doppler bins at once. The design has a top level,
 `dunker_acq`, and a lane partition, `acq_lane`, which is hardened once and
 placed four times. It targets the ASAP7 kit at 1.1 GHz at the slow corner.
 
-![Placed top level](runs/dunker_acq_place.png)
+![Routed top level](runs/dunker_acq_route.png)
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the review of the plan is in
@@ -18,40 +18,54 @@ in `doc/interface.rst`, the review of the plan is in
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 9452cc9
-(the specification, Section 8). Both levels have clock trees and global
-routes; detailed routing of both levels is running again after its first
-two attempts were lost (`runs/route_r1.rst`), so no GDS and no full
-`signoff` run exist yet. Figures come from the runs listed with their
-commits in `runs/runs.rst`, and from the sign-off runs named below. Every
-miss stands in the list of open items.
+(the specification, Section 8). Both levels are routed and streamed to
+GDS: the lane with no router violation, the top with one M1 spacing
+violation left by the router (`runs/route_r1.rst`). The first full
+`signoff` run of each level was started on these layouts and had not
+finished when this was written; its results are not in this README.
+Figures come from the runs listed with their commits in `runs/runs.rst`,
+and from the sign-off runs named below. Every miss stands in the list of
+open items.
 
 The next table gives the targets of the specification against what has
 been measured.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 909 ps (1.1 GHz) | Lane -4.5 ps, top +7.2 ps worst setup slack at global route, propagated clocks | `runs/runs.rst` (acq_lane_grt_r1, dunker_acq_grt_r1) |
-| Hold, fast corner | no negative slack | Lane +9.1 ps, top +9.9 ps at global route | same runs |
+| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +11.2 ps, top -49.2 ps worst setup slack after routing (flow's extraction) | `runs/route_r1.rst` (run 3) |
+| Hold, fast corner | no negative slack | Lane -1.2 ps, top -8.3 ps after routing | same run |
 | Throughput | at most 35,000 cycles a block and hypothesis | 30,873 | `bench_hypothesis_cycles`, sign-off bench run |
 | Testbench on the RTL | every run passes | 6 of 6 runs pass | sign-off `bench` check at both levels |
 | Coverage | 90% of lines and branches | 97.9% of lines, 95.7% of branches | sign-off `coverage` check |
 | Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; the lane's draw passes with 2 general and 4 control survivors | sign-off `mutants` check, `runs/mutants.rst` |
-| Lane utilization | 54% routed | 51.1% at global route | `runs/runs.rst` (acq_lane_grt_r1) |
+| Lane utilization | 54% routed | 51.1% at global route; routed figure from the sign-off run | `runs/runs.rst` (acq_lane_grt_r1) |
 | SLVT share | at most 35% of cells at each level | Lane 13.0%, top 15.6% at global route | global-route reports |
 | Clock insertion | 600 ps from the pin; 340 ps to a lane port, 210 ps inside a lane | Lane ports at 318 ps; lane's mean 162.7 ps and latest 216 ps from its view; top registers balanced at 475 ps against the lanes' 481 ps (placement parasitics) | `runs/dunker_acq_cts_r2.rst`, `runs/acq_lane_cts_r2.rst` |
 | Clock skew | 100 ps over every core register, flat | not measured on a routed layout yet | project clock check |
 | Reference latency | at most 7 cycles, equal in all lanes | 6 cycles by construction, checked by RTL assertions in every run | bench |
-| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | not measured: no routed layout yet | |
+| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | not measured yet: the sign-off runs give it | |
 | Kit update by ECO | no banned cell, no moved macro, pin or outline | not started | |
 
 ## Open items
 
 The items below are open, each with its reason.
 
-- **Routing and sign-off.** Detailed routing of both levels is being made
-  again; GDS, the lane's routed views, the full `signoff` run of each level,
-  gate-level simulation, equivalence, crossings, power, IR drop, DRC and
-  LVS have not been run.
+- **Sign-off.** The full `signoff` run of each level has not finished,
+  so gate-level simulation, equivalence, crossings, power, IR drop, DRC,
+  LVS and sign-off timing are not judged yet.
+- **Top timing after routing.** The top misses the cycle by 49.2 ps in
+  the peak comparison (`peak_value` to `peak_bin` and `peak_hyp`) and hold
+  by 8.3 ps at surface and spectrum SRAM inputs; the lane misses hold by
+  1.2 ps at one SRAM address input. The ECO stage (`flow/eco.tcl`) is
+  written but has not been run; a register after the peak comparison is
+  the change after the freeze if it cannot close the path.
+- **Top router violation.** One M1 spacing violation between two signal
+  nets at (226.89, 159.14) um remained after 64 iterations.
+- **Top built on early lane views.** The top was placed, clock-treed and
+  routed on the lane's views from its clock-tree run; only its final
+  stage read the routed lane's views (mean clock latency 169.1 ps against
+  162.7 ps). `make gds LEVEL=dunker_acq` would rebuild it from the
+  floorplan on the routed lane's views, which has not been done.
 - **Project checks on routed data.** Scan shift, the four-state reset
   check, flat timing, clock insertion and skew, SLVT share and utilization,
   the summed IR drop and the capacitance what-if are written and each has
