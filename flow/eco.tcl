@@ -13,7 +13,17 @@ read_constraints
 set_dont_use $dont_use_layout
 set_routing_layers -signal $min_signal_layer-$top_layer -clock $min_signal_layer-$top_layer
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The timer sees the extraction only once it is read back, at each corner
+proc extract_and_read {name} {
+  global platform_dir build_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+extract_and_read 6_route
 puts "Before: [sta::time_sta_ui [sta::worst_slack_cmd max]] ps setup, [sta::time_sta_ui [sta::worst_slack_cmd min]] ps hold"
 
 # ----------------------------------------------------------------------
@@ -78,5 +88,5 @@ check_placement -verbose
 write_checkpoint 6_route_eco
 save_layout_image 6_route_eco
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_and_read 6_route_eco
 puts "After: [sta::time_sta_ui [sta::worst_slack_cmd max]] ps setup, [sta::time_sta_ui [sta::worst_slack_cmd min]] ps hold"

@@ -11,6 +11,12 @@ load_checkpoint_corners 6_route
 set ::clock_tree_built 1
 read_constraints
 
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells [list $tap_master {*}$fill_masters {*}[string map {_L _SL} $fill_masters]] $build_dir/final.v
+
 # OpenRCX with the platform's rules, one extraction for both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
@@ -30,6 +36,3 @@ report_clock_skew -hold >> $report_dir/7_final_skew.txt
 stage_report 7_final_summary.txt [stage_summary]
 puts [stage_summary]
 
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells [list $tap_master {*}$fill_masters {*}[string map {_L _SL} $fill_masters]] $build_dir/final.v

@@ -61,6 +61,17 @@ name = "fakeram_256x128"
 name = "fakeram7_2048x39"
 
 # ----------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------
+
+# The product pass reads the reference on its fixed schedule; ref_valid
+# feeds only its simulation assertion that the reference is present.
+[[allow]]
+what   = "unread_input"
+names  = ["ref_valid"]
+reason = "ref_valid is read only by the product pass's assertion; the pass takes the reference on its fixed schedule"
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
