@@ -496,6 +496,28 @@ Core                               137.81 x 179.28 um
 Die                                139.97 x 181.44 um
 =================================  ==============
 
+The routed lane (routing run 3) reads 51.1%, under the target: its cells,
+taps and macros take 12,623.0 um2 against the 13,333.0 um2 that the sizing
+above projected. The outline that 54% gives is derived in the next table
+from the routed lane, keeping the core height that the banks set.
+
+=================================  ==============
+Item                               Value
+=================================  ==============
+Standard cells, routed (52,255)    6,177.1 um2
+Tap cells                          125.7 um2
+Macros                             6,320.2 um2
+Cells, taps and macros             12,623.0 um2
+Core area at 54.0%                 23,375.9 um2
+Core height, kept                  179.28 um
+Core                               130.39 x 179.28 um
+Die                                132.55 x 181.44 um
+=================================  ==============
+
+The present outline of 139.97 by 181.44 um is kept until the next full
+rebuild, which takes the outline above (snapped to the placement grid)
+and places the top on it.
+
 The port edge is the east edge in the R0 orientation, 181.44 um long, with
 the clock port at its middle and the port groups symmetric about it.
 Buffer A's four banks lie along the north edge and buffer B's along the

@@ -48,11 +48,11 @@ step scan_top        make scan-shift LEVEL=dunker_acq
 step scan_fault      make scan-shift-fault
 step reset_check     make reset-check
 step reset_fault     make reset-check-fault
-step flat_timing     make check-flat-timing
-step clocks          make check-clocks
-step shares          make check-shares
-step ir              make check-ir
-step cap_whatif      make check-cap-whatif
+step flat_timing     make check-flat-timing CHECKS_INPUTS=signoff
+step clocks          make check-clocks CHECKS_INPUTS=signoff
+step shares          make check-shares CHECKS_INPUTS=final
+step ir              make check-ir CHECKS_INPUTS=signoff
+step cap_whatif      make check-cap-whatif CHECKS_INPUTS=final
 step checks_faults   make checks-faults
 
 echo

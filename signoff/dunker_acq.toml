@@ -88,9 +88,29 @@ lib  = { slow = "build/acq_lane/views/acq_lane_slow.lib", typical = "build/acq_l
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["core_rst_n", "smp_rst_n", "reg_rst_n"]
+from   = ["cfg_capture", "packer_acknowledge", "packer_hold", "packer_ready", "packer_request",
+          "u_bridge.acknowledge", "u_bridge.request"]
 modes  = ["func"]
-reason = "each domain's reset pin is caught and synchronized in its own domain"
+reason = "single control bits and handshake toggles, each caught by a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["packer_word", "u_bridge.read_data", "u_bridge.held_write", "u_bridge.held_wdata",
+          "u_bridge.held_address"]
+modes  = ["func"]
+reason = "held words: the packer's word until acknowledged, the register port's address, data and direction while its four-phase handshake is open; each is taken on a synchronized handshake edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "smp_rst_n", "reg_rst_n", "smp_caught_n"]
+modes  = ["func"]
+reason = "each domain's reset pin is caught by two stages with an asynchronous clear in its own domain; the sample reset's catch stage is caught again in the core domain to abort a live sweep"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan inputs shift only in the shift mode; in the functional mode scan_en holds every scan flop on its functional input"
 
 # ----------------------------------------------------------------------
 # Scan

@@ -19,67 +19,73 @@ in `doc/interface.rst`, the review of the plan is in
 
 The design is **not signed off**. The RTL is frozen at commit 9452cc9
 (the specification, Section 8). Both levels are routed and streamed to
-GDS: the lane with no router violation, the top with one M1 spacing
-violation left by the router (`runs/route_r1.rst`). The first full
-`signoff` run of each level was started on these layouts and had not
-finished when this was written; its results are not in this README.
-Figures come from the runs listed with their commits in `runs/runs.rst`,
-and from the sign-off runs named below. Every miss stands in the list of
-open items.
+GDS, and the first full `signoff` run of each level has been made on
+them: the lane's verdict is FAIL with 17 checks passed, and the top's run
+found the misses listed below (`runs/signoff_r1.rst`). Every miss stands
+in `signoff/pending` with its figure and cause. Flow figures come from the
+runs listed with their commits in `runs/runs.rst`.
 
 The next table gives the targets of the specification against what has
 been measured.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +11.2 ps, top -49.2 ps worst setup slack after routing (flow's extraction) | `runs/route_r1.rst` (run 3) |
-| Hold, fast corner | no negative slack | Lane -1.2 ps, top -8.3 ps after routing | same run |
-| Throughput | at most 35,000 cycles a block and hypothesis | 30,873 | `bench_hypothesis_cycles`, sign-off bench run |
-| Testbench on the RTL | every run passes | 6 of 6 runs pass | sign-off `bench` check at both levels |
-| Coverage | 90% of lines and branches | 97.9% of lines, 95.7% of branches | sign-off `coverage` check |
-| Mutants | 85% of 30, 70% of 20 in control | top 86.7% and 95%; the lane's draw passes with 2 general and 4 control survivors | sign-off `mutants` check, `runs/mutants.rst` |
-| Lane utilization | 54% routed | 51.1% at global route; routed figure from the sign-off run | `runs/runs.rst` (acq_lane_grt_r1) |
-| SLVT share | at most 35% of cells at each level | Lane 13.0%, top 15.6% at global route | global-route reports |
-| Clock insertion | 600 ps from the pin; 340 ps to a lane port, 210 ps inside a lane | Lane ports at 318 ps; lane's mean 162.7 ps and latest 216 ps from its view; top registers balanced at 475 ps against the lanes' 481 ps (placement parasitics) | `runs/dunker_acq_cts_r2.rst`, `runs/acq_lane_cts_r2.rst` |
-| Clock skew | 100 ps over every core register, flat | not measured on a routed layout yet | project clock check |
-| Reference latency | at most 7 cycles, equal in all lanes | 6 cycles by construction, checked by RTL assertions in every run | bench |
-| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | not measured yet: the sign-off runs give it | |
+| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +11.2 ps; top -49.2 ps in the peak comparison | sign-off run 1, `slack` |
+| Hold, fast corner | no negative slack | Lane -1.2 ps (one SRAM input); top -8.3 ps (18 SRAM inputs) | sign-off run 1, `slack` |
+| Throughput | at most 35,000 cycles a block and hypothesis | 30,873 | `bench_hypothesis_cycles`, sign-off bench |
+| Testbench on the RTL | every run passes | 6 of 6 runs pass at both levels | sign-off `bench` |
+| Testbench on the netlists | every run passes | fails: assertions evaluated before reset stop the runs at 0 or 4 ns | sign-off `gatesim` |
+| Coverage | 90% of lines and branches | Lane RTL 100% and 99.7%; top 97.9% and 95.7% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | Lane 93.3% and 80%; top 86.7% and 95% | sign-off `mutants`, `runs/mutants.rst` |
+| Equivalence | final = synthesized = RTL | proved at the lane (4,920 registers) and the top | sign-off `equiv`, `rtl` |
+| Lane utilization | 54% routed | 51.1% | `signoff/pending` (shares), the specification, Section 7.1 |
+| SLVT share | at most 35% of cells at each level | Lane 13.0%, top 15.6% | project share check |
+| Clock insertion | 600 ps from the pin; 340 ps to a lane port, 210 ps inside a lane | Lane ports at 318 ps and the lanes' registers balanced with the top's at about 480 ps (placement parasitics); the routed flat figures come from the project's clock check | `runs/dunker_acq_cts_r2.rst` |
+| Port-register skew | within 5% of the period at ASAP7 | Lane 24.4 ps against 45.5 ps | sign-off `clocks` |
+| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | not measured: the sign-off power run stops on a SPEF name clash | `signoff/pending` |
+| Scan shift | every chain shifts | 4 of 4 lane chains and 22 of 22 top chains, on the routed netlists | `make scan-shift` |
+| Reset, four-state | no control output unknown after reset | passes on the RTL and the synthesized top | `make reset-check` |
 | Kit update by ECO | no banned cell, no moved macro, pin or outline | not started | |
 
 ## Open items
 
-The items below are open, each with its reason.
+The items below are open, each with its reason; the sign-off misses stand
+in `signoff/pending` with their figures.
 
-- **Sign-off.** The full `signoff` run of each level has not finished,
-  so gate-level simulation, equivalence, crossings, power, IR drop, DRC,
-  LVS and sign-off timing are not judged yet.
-- **Top timing after routing.** The top misses the cycle by 49.2 ps in
-  the peak comparison (`peak_value` to `peak_bin` and `peak_hyp`) and hold
-  by 8.3 ps at surface and spectrum SRAM inputs; the lane misses hold by
-  1.2 ps at one SRAM address input. The ECO stage (`flow/eco.tcl`) is
-  written but has not been run; a register after the peak comparison is
-  the change after the freeze if it cannot close the path.
-- **Top router violation.** One M1 spacing violation between two signal
-  nets at (226.89, 159.14) um remained after 64 iterations.
+- **Top timing.** The routed top misses setup by 49.2 ps in the peak
+  comparison and hold by 8.3 ps at SRAM inputs. The ECO stage
+  (`flow/eco.tcl`) stopped in detailed routing on its first trial, on the
+  lane (`checkConnectivity break`); a register after the peak comparison
+  is the change after the freeze if repair cannot close the path.
+- **Register names at output ports.** Registers named after the output
+  port they drive clash with the port in the extracted SPEF, which stops
+  the sign-off power and IR runs at both levels. They are to be renamed at
+  synthesis; the rebuild that takes this has not been made.
+- **Assertions at power-up.** RTL assertions are evaluated before the
+  first reset in the gate-level runs, which start from random register
+  values, and stop them; two also fire in the four-state reset check. They
+  need a guard that waits for the first reset, a change after the freeze.
+- **Router patches.** The first final stage extracted before it wrote the
+  database, which dropped the router's patches and caused the routing,
+  DRC and LVS misses of sign-off run 1. The stage now writes first; the
+  lane has been streamed again, and the rerun of those checks is recorded
+  in `runs/signoff_r1.rst` when made.
 - **Top built on early lane views.** The top was placed, clock-treed and
-  routed on the lane's views from its clock-tree run; only its final
-  stage read the routed lane's views (mean clock latency 169.1 ps against
-  162.7 ps). `make gds LEVEL=dunker_acq` would rebuild it from the
-  floorplan on the routed lane's views, which has not been done.
-- **Project checks on routed data.** Scan shift, the four-state reset
-  check, flat timing, clock insertion and skew, SLVT share and utilization,
-  the summed IR drop and the capacitance what-if are written and each has
-  failed once on a planted fault, but only the first two have passed on
-  real data (the placed netlists and the RTL).
-- **Lane clock budget.** The lane's view gives clock-tree paths from 145 to
-  216 ps with the 5% late derate, 6 ps over the 210 ps budget inside a
-  lane at its latest register.
-- **Mutant survivors.** Four general survivors of the top's draw and six
-  of the lane's (2 general, 4 control) have no better test yet.
-- **Power-up assertions.** Two assertions in the reference broadcast fire
-  in four-state simulation while the synchronized reset is still unknown,
-  in the first four core clock edges; the reset check notes them and fails
-  only on later ones.
+  routed on the lane's views from its clock-tree run; only its final stage
+  read the routed lane's views. `make gds LEVEL=dunker_acq` rebuilds it on
+  the routed lane's views, which has not been done.
+- **Lane outline.** The routed lane reads 51.1% against 54%. The outline
+  that 54% gives, 132.55 by 181.44 um, is derived in the specification;
+  the present 139.97 by 181.44 um stays until the next full rebuild.
+- **Lane clock budget.** The lane's routed view gives a mean latency of
+  169.1 ps from its port; the flat insertion and skew over every core
+  register come from the project's clock check.
+- **Project checks on routed data.** Flat timing, clock insertion and
+  skew, the summed IR drop and the capacitance what-if have run only on
+  the placed data so far (and the IR sum cannot run without the sign-off
+  IR figures).
+- **Mutant survivors.** The survivors of both draws (four general at the
+  top, two general and four control at the lane) have no better test yet.
 - **CI time.** A run of `.ci/run` took about 43 minutes on commit 47fd100,
   over the 20-minute aim; coverage now adds about four minutes.
 - **Bench time.** The six runs took 69 to 84 s together in the sign-off
@@ -87,12 +93,12 @@ The items below are open, each with its reason.
   slow. The sign-off tool notes this; it is not a failure.
 - **Size against the estimates.** The lane is 47,021 cells at synthesis
   against the plan's estimate of 26,000, within the locked limit of 52,000
-  times 1.5; the lane outline is 139.97 by 181.44 um against the plan's 123
-  by 160 um, and the top die 431.9 by 389.3 um against about 396 by 345 um.
+  times 1.5; the top die is 431.9 by 389.3 um against about 396 by 345 um.
 - **Rebuild from a clean checkout.** The placement checkpoints under the
-  present clock-tree and routing runs were made on commit 22451d4, before
-  the lane SDC drove its clock port by a clock buffer; `make signoff` from
-  a clean checkout has not been run.
+  present runs were made on commit 22451d4, before the lane SDC drove its
+  clock port by a clock buffer, and the stages after them were run by hand
+  or by make on kept checkpoints; `make signoff` from a clean checkout has
+  not been run.
 
 ## Building and testing
 
