@@ -118,8 +118,31 @@ proc require_annotation {} {
       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
     error "unreadable parasitic annotation report"
   }
-  if {$missing > 0} {
-    error "$missing drivers carry no parasitics"
+  # A driver whose output reaches no load, such as the tree builder's
+  # dummy loads, has no net to extract and is not counted.
+  set loaded 0
+  set listing 0
+  foreach line [split $text "\n"] {
+    if {[string match "Found * partially unannotated drivers*" $line]} {
+      set listing 0
+    } elseif {[string match "Found * unannotated drivers*" $line]} {
+      set listing 1
+      continue
+    }
+    if {!$listing || ![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      incr loaded
+    }
+  }
+  if {$loaded > 0} {
+    error "$loaded of $missing unannotated drivers have loads and carry no parasitics"
   }
   return $partial
 }
