@@ -45,6 +45,9 @@ been measured.
 | Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | not measured: the sign-off power run stops on a SPEF name clash | `signoff/pending` |
 | Scan shift | every chain shifts | 4 of 4 lane chains and 22 of 22 top chains, on the routed netlists | `make scan-shift` |
 | Reset, four-state | no control output unknown after reset | passes on the RTL and the synthesized top | `make reset-check` |
+| Clock skew, flat | 100 ps over every core register | 111.2 ps (slow), 104.6 ps (fast); insertion 513.2 ps, lane ports at up to 300.5 ps, 203.3 ps inside a lane | project clock check on the sign-off outputs |
+| Flat timing | no negative slack in either mode or corner | setup -49.2 ps, hold -8.3 ps (the top's misses) | project flat-timing check |
+| Kit update what-if | the gap the ECO faces | M2 to M5 capacitance +10%: lane setup +11.2 to -5.8 ps, top -49.2 to -63.3 ps | project capacitance what-if |
 | Kit update by ECO | no banned cell, no moved macro, pin or outline | not started | |
 
 ## Open items
@@ -80,10 +83,12 @@ in `signoff/pending` with their figures.
 - **Lane clock budget.** The lane's routed view gives a mean latency of
   169.1 ps from its port; the flat insertion and skew over every core
   register come from the project's clock check.
-- **Project checks on routed data.** Flat timing, clock insertion and
-  skew, the summed IR drop and the capacitance what-if have run only on
-  the placed data so far (and the IR sum cannot run without the sign-off
-  IR figures).
+- **Clock skew.** The flat skew over every core register is 111.2 ps
+  against 100 ps: the top's own registers spread from 402 to 513 ps, and
+  the lane ports from 265.9 to 300.5 ps, since the routed lane H is no
+  longer symmetric.
+- **Summed IR drop.** The project's IR check cannot form the sum without
+  the levels' IR figures, which the sign-off runs do not give yet.
 - **Mutant survivors.** The survivors of both draws (four general at the
   top, two general and four control at the lane) have no better test yet.
 - **CI time.** A run of `.ci/run` took about 43 minutes on commit 47fd100,
