@@ -56,7 +56,15 @@ deck 14,246 V1 enclosure markers:
 
 The final stage now writes first. The lane's final stage and GDS were
 made again, and the stream no longer joins short M2 paths (five such
-warnings before, none after).
+warnings before, none after). A partial run on them
+(``--only structure,routing,lvs,drc``) then passed all four:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 50 s
+   PASS  lvs          7 of 7 items passed, 180 s
+   PASS  routing      5 of 5 items passed, 564 s
+   PASS  drc          3 of 3 items passed, 1335 s
 
 Output ports driven by a register of the same name (``spec_data[36]``,
 ``reg_rdata[1]``) clash in the extracted SPEF: the reader takes the port

@@ -71,8 +71,8 @@ in `signoff/pending` with their figures.
 - **Router patches.** The first final stage extracted before it wrote the
   database, which dropped the router's patches and caused the routing,
   DRC and LVS misses of sign-off run 1. The stage now writes first; the
-  lane has been streamed again, and the rerun of those checks is recorded
-  in `runs/signoff_r1.rst` when made.
+  lane, streamed again, passes routing, DRC and LVS in a partial run
+  (`runs/signoff_r1.rst`); the top has not been streamed again yet.
 - **Top built on early lane views.** The top was placed, clock-treed and
   routed on the lane's views from its clock-tree run; only its final stage
   read the routed lane's views. `make gds LEVEL=dunker_acq` rebuilds it on
