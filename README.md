@@ -23,7 +23,10 @@ GDS, and the first full `signoff` run of each level has been made on
 them: the lane's verdict is FAIL with 17 checks passed, and the top's run
 found the misses listed below (`runs/signoff_r1.rst`). Every miss stands
 in `signoff/pending` with its figure and cause. Flow figures come from the
-runs listed with their commits in `runs/runs.rst`.
+runs listed with their commits in `runs/runs.rst`. Sign-off run 1 used
+the configuration of commit f9dbdee on the layouts of routing run 3; the
+lane's partial rerun, the project's checks on the routed data and the
+list of open items are from commits 3769dd9 to this one.
 
 The next table gives the targets of the specification against what has
 been measured.
@@ -40,7 +43,7 @@ been measured.
 | Equivalence | final = synthesized = RTL | proved at the lane (4,920 registers) and the top | sign-off `equiv`, `rtl` |
 | Lane utilization | 54% routed | 51.1% | `signoff/pending` (shares), the specification, Section 7.1 |
 | SLVT share | at most 35% of cells at each level | Lane 13.0%, top 15.6% | project share check |
-| Clock insertion | 600 ps from the pin; 340 ps to a lane port, 210 ps inside a lane | Lane ports at 318 ps and the lanes' registers balanced with the top's at about 480 ps (placement parasitics); the routed flat figures come from the project's clock check | `runs/dunker_acq_cts_r2.rst` |
+| Clock insertion | 600 ps from the pin; 340 ps to a lane port, 210 ps inside a lane | 513.2 ps; lane ports at 265.9 to 300.5 ps; 203.3 ps inside a lane (slow corner, flat) | project clock check on the sign-off outputs |
 | Port-register skew | within 5% of the period at ASAP7 | Lane 24.4 ps against 45.5 ps | sign-off `clocks` |
 | Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | not measured: the sign-off power run stops on a SPEF name clash | `signoff/pending` |
 | Scan shift | every chain shifts | 4 of 4 lane chains and 22 of 22 top chains, on the routed netlists | `make scan-shift` |
