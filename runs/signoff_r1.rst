@@ -77,8 +77,13 @@ run stops at 0 or 4 ns on an RTL assertion whose reset guard reads a reset
 that has not yet been applied; seed 1 passed every test at the lane
 level. The assertions need a guard that waits for the first reset.
 
-The top run reached the same name clash in power and IR, setup -49.2 ps in
-the peak comparison and hold -8.3 ps at SRAM inputs (the flow's figures
-exactly), 239 crossings with no entry, and a lane abstract that differs
-from the routed lane's, since the top was built on the clock-tree views.
-Its open items are listed in ``signoff/pending``.
+The top's verdict is FAIL with 17 checks passed, among them bench,
+coverage, mutants, equiv, rtl, structure, placement, grid, clocks, sdc,
+constrained, exceptions and goals (30,873 cycles against 35,000). It
+reached the same name clash in power and IR, setup -49.2 ps in the peak
+comparison and hold -8.3 ps at SRAM inputs (the flow's figures exactly),
+the same dropped patches in routing, DRC and LVS (40,975 V1 enclosure
+markers on 344 of 1,716 windows), 239 crossings with no entry, and a lane
+abstract that differs from the routed lane's, since the top was built on
+the clock-tree views. The DRC deck took 78 minutes of the run. Its open
+items are listed in ``signoff/pending``.

@@ -20,8 +20,8 @@ in `doc/interface.rst`, the review of the plan is in
 The design is **not signed off**. The RTL is frozen at commit 9452cc9
 (the specification, Section 8). Both levels are routed and streamed to
 GDS, and the first full `signoff` run of each level has been made on
-them: the lane's verdict is FAIL with 17 checks passed, and the top's run
-found the misses listed below (`runs/signoff_r1.rst`). Every miss stands
+them: both verdicts are FAIL, with 17 checks passed at each level
+(`runs/signoff_r1.rst`). Every miss stands
 in `signoff/pending` with its figure and cause. Flow figures come from the
 runs listed with their commits in `runs/runs.rst`. Sign-off run 1 used
 the configuration of commit f9dbdee on the layouts of routing run 3; the
