@@ -18,9 +18,20 @@ set cts_args [list -sink_clustering_enable -repair_clock_nets \
   -root_buf $clock_root_buffer -buf_list $clock_buffers]
 
 # Repair margins in ps. Hold keeps 10 ps inside a block for the 4 to 6 ps
-# that flat timing reads worse than the block alone.
-set setup_margin 10
-set hold_margin  10
+# that flat timing reads worse than the block alone. At the top, routing
+# run 3 lost 56 ps of setup and 18 ps of hold between the global-route
+# estimate and extraction, mostly on small cells driving wires across the
+# surface column, so the top repairs to wider margins and to a slew
+# limit 20% inside the Liberty's.
+if {$level eq "dunker_acq"} {
+  set setup_margin 40
+  set hold_margin  20
+  set slew_margin  20
+} else {
+  set setup_margin 10
+  set hold_margin  10
+  set slew_margin  0
+}
 set hold_max_buffer_percent 10
 
 # ----------------------------------------------------------------------
@@ -266,6 +277,7 @@ proc build_trunk {port points} {
 # each logic channel at the die's mid-height, and one beside each port.
 # The four branches are mirror images, so the ports are clocked alike.
 set lane_h_buffer  BUFx12f_ASAP7_75t_SL
+set gate_delay_buffer BUFx4f_ASAP7_75t_SL
 set lane_h_channel 8.0
 set lane_h_port    4.0
 
@@ -382,5 +394,83 @@ proc balance_lanes {source_net lane_latency corner} {
     dict set loads $branch [list [$buffer findITerm A]]
     incr step
   }
+  return $text
+}
+
+# ----------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------
+
+# The tree builder does not balance a clock gate's branch against the
+# free tree. A gate whose registers are early against the lanes' mean
+# gets delay buffers in front of its clock pin, one a round, until it is
+# within 10 ps. Late gates are left as they are.
+proc gate_register_pins {gate} {
+  set pins {}
+  set output [$gate findITerm GCLK]
+  foreach net [leaf_nets_below [$output getNet]] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+proc balance_gates {lane_ports lane_latency corner} {
+  global gate_delay_buffer
+  set master [[ord::get_db] findMaster $gate_delay_buffer]
+  set gates {}
+  foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+      lappend gates $inst
+    }
+  }
+  set text ""
+  set added 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[clock_mean_ps $lane_ports $corner] + $lane_latency}]
+    set early 0
+    foreach gate $gates {
+      set pins [gate_register_pins $gate]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      # Gates of the sample and register clocks have no core_clk arrival
+      if {[catch {clock_mean_ps $pins $corner} mean]} {
+        continue
+      }
+      set gap [expr {$target - $mean}]
+      append text [format "round %d  %-50s %4d registers  gap %6.1f ps\n" \
+        $round [$gate getName] [llength $pins] $gap]
+      if {$gap < 10.0} {
+        continue
+      }
+      set clock_pin [$gate findITerm CLK]
+      set name clkbuf_gate_delay_$added
+      set buffer [odb::dbInst_create [block] $master $name]
+      set net [odb::dbNet_create [block] clknet_gate_delay_$added]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      incr added
+      incr early
+    }
+    if {$early == 0} {
+      break
+    }
+  }
+  append text "$added delay buffers\n"
   return $text
 }

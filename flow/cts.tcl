@@ -54,6 +54,11 @@ if {$level eq "dunker_acq"} {
   append lane_h [balance_lanes clknet_trunk_[expr {[llength $trunk_points] - 1}] $lane_latency slow]
   puts $lane_h
   stage_report 5_cts_lane_h.txt $lane_h
+
+  set lane_ports [get_pins -of_objects [get_cells -filter "ref_name == acq_lane" *] -filter "name == core_clk"]
+  set gates [balance_gates $lane_ports $lane_latency slow]
+  puts $gates
+  stage_report 5_cts_gates.txt $gates
 }
 
 estimate_parasitics -placement
@@ -76,7 +81,7 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 6 -skip_pin_swap
 repair_timing -hold -hold_margin $hold_margin \
   -max_buffer_percent $hold_max_buffer_percent

@@ -11,6 +11,41 @@ load_checkpoint_corners 6_route
 set ::clock_tree_built 1
 read_constraints
 
+# ----------------------------------------------------------------------
+# Registers named after output ports
+# ----------------------------------------------------------------------
+
+# A SPEF node of a port net, such as spec_data[36]:10, is read as pin 10
+# of the register spec_data[36] where one has the port's name, so that
+# the net reads partly annotated. Those registers take a _reg suffix.
+set renamed {}
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set port [$bterm getName]
+  if {![regexp {^([^\[]+)(\[[0-9]+\])?$} $port -> base index]} {
+    continue
+  }
+  set escaped [string map {[ \\[ ] \\]} $port]
+  foreach name [list $escaped $port] {
+    set inst [[block] findInst $name]
+    if {$inst ne "NULL"} {
+      break
+    }
+  }
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set new_name [string map {[ \\[ ] \\]} ${base}_reg$index]
+  if {![$inst rename $new_name]} {
+    error "register $name cannot be renamed to $new_name"
+  }
+  lappend renamed "$name -> $new_name"
+}
+stage_report 7_final_renamed.txt "[llength $renamed] registers renamed\n[join $renamed \n]\n"
+puts "[llength $renamed] registers named after output ports renamed"
+
 # The database and DEF are written before extraction, which drops the
 # router's patches.
 write_db $build_dir/final.odb

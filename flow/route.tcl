@@ -8,8 +8,9 @@ source flow/image.tcl
 source flow/clock.tcl
 
 # Detailed routing is most of a level's run time and takes seven
-# threads, a fixed count so that it repeats.
-set_thread_count 7
+# threads at the lane and eleven at the top, fixed counts so that it
+# repeats.
+set_thread_count [expr {$level eq "dunker_acq" ? 11 : 7}]
 
 load_checkpoint_corners 6_grt
 set ::clock_tree_built 1

@@ -53,8 +53,9 @@ set buffer     {BUFx2_ASAP7_75t_L A Y}
 set tap_master TAPCELL_ASAP7_75t_L
 set site       asap7sc7p5t
 
-# Four threads in every session, so that runs repeat exactly
-set thread_count 4
+# A fixed count in every session, so that runs repeat exactly. The top
+# takes eight, since its run is the longest and the lane's is done first.
+set thread_count [expr {$level eq "dunker_acq" ? 8 : 4}]
 
 # ----------------------------------------------------------------------
 # Synthesis

@@ -294,6 +294,14 @@ module reference_broadcast (
     end
   end
 
+  // Checks start at the first reset, since the state before it is random
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
   always @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= '0;
@@ -301,7 +309,7 @@ module reference_broadcast (
       check_valid <= {check_valid[2:0], tag_valid};
       check_value <= {check_value[2:0], read_reference};
 
-      for (int l = 0; l < 4; l++) begin
+      for (int l = 0; l < 4 && reset_seen; l++) begin
         assert (lane_ref_valid[l] === lane_ref_valid[0] && lane_ref_data[l] === lane_ref_data[0])
           else $error("reference broadcast: lane %0d differs from lane 0", l);
         assert (lane_ref_valid[l] == check_valid[3])

@@ -294,8 +294,16 @@ module sequencer (
   // values are those at the start. The shell starts a job long after
   // reset and after its last table write, so the lanes are ready then.
 `ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is random
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen)
       assert (!(phase == PHASE_IDLE && (start_code || start_sweep) && !(ready && reset_hold == 3'd0)))
         else $error("job started before the lanes could take a command");
   end
@@ -324,7 +332,7 @@ module sequencer (
 
 `ifndef SYNTHESIS
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n && reset_seen)
       assert (!(table_write && table_held && !(issue && op == OP_TABLE)))
         else $error("table write overran the previous one");
   end

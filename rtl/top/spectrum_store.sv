@@ -44,8 +44,16 @@ module spectrum_store (
   end
 
 `ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is random
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen)
       assert (lane_spec_valid[1] == lane_spec_valid[0])
         else $error("lanes 0 and 1 out of step on spec_valid");
   end

@@ -146,8 +146,16 @@ module surface_unit (
   );
 
 `ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is random
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen)
       assert (!(sum_read && sum_valid))
         else $error("surface: accumulate read and write in one cycle");
   end
