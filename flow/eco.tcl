@@ -1,11 +1,14 @@
 # ----------------------------------------------------------------------
 # eco.tcl
-# Timing repair on the routed database with extracted parasitics
+# Timing and electrical repair on the routed database
 # ----------------------------------------------------------------------
 
 source flow/common.tcl
 source flow/image.tcl
 source flow/clock.tcl
+
+# Detailed routing takes the same fixed thread counts as the route stage
+set_thread_count [expr {$level eq "dunker_acq" ? 11 : 7}]
 
 load_checkpoint_corners 6_route
 set ::clock_tree_built 1
@@ -23,23 +26,21 @@ proc extract_and_read {name} {
   }
 }
 
-extract_and_read 6_route
-puts "Before: [sta::time_sta_ui [sta::worst_slack_cmd max]] ps setup, [sta::time_sta_ui [sta::worst_slack_cmd min]] ps hold"
+proc slack_line {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  return [format "%-8s setup %7.1f ps  hold %7.1f ps" $label $setup $hold]
+}
+
+extract_and_read 6_eco_before
+set text "[slack_line Before]\n"
+puts $text
+report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_electrical_before.txt
 
 # ----------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------
 
-# Fill comes out so that repaired and new cells find sites; every other
-# cell is locked, so that only those move.
-remove_fillers
-set locked {}
-foreach inst [[block] getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
 proc cell_states {} {
   set states [dict create]
   foreach inst [[block] getInsts] {
@@ -47,24 +48,44 @@ proc cell_states {} {
   }
   return $states
 }
+
+# Fill comes out so that new and resized cells find sites
+remove_fillers
 set before [cell_states]
 
 global_route -start_incremental
+# Slew and capacitance are repaired 10% inside their limits, so that the
+# reroute of the touched nets keeps them inside.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_passes 4 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 2 -max_buffer_percent 2
+
+# Only new and resized cells move: every cell that kept its master and
+# place is locked while the placer legalizes.
+set locked {}
+dict for {name state} [cell_states] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    set inst [block_inst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement -max_displacement $place_max_displacement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-detailed_placement -max_displacement $place_max_displacement
 
 # Every net on a new, resized or moved cell loses its wires and is routed
 # again.
-set after [cell_states]
 set touched [dict create]
-dict for {name state} $after {
+set changed 0
+dict for {name state} [cell_states] {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} {
     continue
   }
+  incr changed
   foreach iterm [[block_inst $name] getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -72,12 +93,20 @@ dict for {name state} $after {
     }
   }
 }
+set removed 0
+dict for {name state} $before {
+  if {[[block] findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
+append text "Cells new, resized or moved: $changed, removed: $removed, nets routed again: [dict size $touched]\n"
+puts $text
+
 global_route -end_incremental
 detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
@@ -85,8 +114,11 @@ filler_placement [concat $fill_masters [string map {_L _SL} $fill_masters]]
 global_connect
 check_placement -verbose
 
-write_checkpoint 6_route_eco
-save_layout_image 6_route_eco
+write_checkpoint 6_eco
+save_layout_image 6_eco
 
-extract_and_read 6_route_eco
-puts "After: [sta::time_sta_ui [sta::worst_slack_cmd max]] ps setup, [sta::time_sta_ui [sta::worst_slack_cmd min]] ps hold"
+extract_and_read 6_eco_after
+append text "[slack_line After]\n"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_electrical_after.txt
+stage_report 6_eco_summary.txt $text
+puts $text

@@ -7,7 +7,9 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-load_checkpoint_corners 6_route
+# The routed database, or the top's ECO database after it
+set final_source [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "6_route"}]
+load_checkpoint_corners $final_source
 set ::clock_tree_built 1
 read_constraints
 

@@ -43,7 +43,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: synth floorplan pdn place cts grt route final gds views check-floorplan check-floorplan-fault flow-clean
+.PHONY: synth floorplan pdn place cts grt route eco final gds views check-floorplan check-floorplan-fault flow-clean
 
 synth:     $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
@@ -52,6 +52,7 @@ place:     $(LEVEL_DIR)/4_place.odb
 cts:       $(LEVEL_DIR)/5_cts.odb
 grt:       $(LEVEL_DIR)/6_grt.odb
 route:     $(LEVEL_DIR)/6_route.odb
+eco:       $(LEVEL_DIR)/6_eco.odb
 final:     $(LEVEL_DIR)/final.odb
 gds:       $(LEVEL_DIR)/final.gds
 
@@ -70,6 +71,7 @@ SOURCES_place     := flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_cts       := flow/cts.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_grt       := flow/grt.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_route     := flow/route.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+SOURCES_eco       := flow/eco.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_final     := flow/final.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_views     := flow/views.tcl $(FLOW_COMMON) constraints/acq_lane.func.sdc
 STAMP_DIR         := $(LEVEL_DIR)/stamps
@@ -113,8 +115,19 @@ $(LEVEL_DIR)/6_grt.odb: $(LEVEL_DIR)/5_cts.odb $(STAMP_DIR)/grt.sum
 $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/6_grt.odb $(STAMP_DIR)/route.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/route.tcl,6_route)
 
-$(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/6_route.odb $(STAMP_DIR)/final.sum
-	$(call run_stage,$(OPENROAD) -no_init -exit flow/final.tcl,7_final)
+# The top is repaired once more on its routed database with extracted
+# parasitics. The lane's routed database goes to the final stage as it is.
+ifeq ($(LEVEL),acq_lane)
+FINAL_SOURCE := 6_route
+else
+FINAL_SOURCE := 6_eco
+endif
+
+$(LEVEL_DIR)/6_eco.odb: $(LEVEL_DIR)/6_route.odb $(STAMP_DIR)/eco.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/eco.tcl,6_eco)
+
+$(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/$(FINAL_SOURCE).odb $(STAMP_DIR)/final.sum
+	$(call run_stage,env FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -no_init -exit flow/final.tcl,7_final)
 
 # ----------------------------------------------------------------------
 # GDS
