@@ -43,6 +43,47 @@ proc is_sram {inst} {
   return [expr {[[$inst getMaster] getName] in $sram_masters}]
 }
 
+# SRAM inputs need 50 ps of hold at every corner, and hold repair puts
+# its delay cells on the driver's net. Where that net also feeds logic,
+# as the surface sums feed the peak comparison, the cells land on setup
+# paths: 288 ps on the comparison at the top's global route in routing
+# run 4. Such an input gets a buffer of its own beside the pin, so that
+# hold repair delays it alone.
+set sram_input_buffer BUFx2_ASAP7_75t_L
+
+proc isolate_sram_inputs {} {
+  global sram_input_buffer
+  set count 0
+  foreach inst [[block] getInsts] {
+    if {![is_sram $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $pin eq "clk" || $net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set loads 0
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads < 2} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -buffer_cell $sram_input_buffer \
+        -load_pins [get_pins [$inst getName]/$pin] \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name sram_input_$count -net_name sram_input_net_$count
+      incr count
+    }
+  }
+  return $count
+}
+
 # Returns {instance net} for each SRAM clock pin, now unconnected.
 proc detach_sram_clocks {} {
   set detached {}

@@ -79,6 +79,9 @@ if {[catch {detailed_placement -max_displacement $place_max_displacement} messag
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
+if {$level eq "dunker_acq"} {
+  puts "[isolate_sram_inputs] SRAM inputs on buffers of their own"
+}
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin
