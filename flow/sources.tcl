@@ -100,20 +100,22 @@ set lane_master [[ord::get_db] findMaster acq_lane]
 set lane_height [microns [$lane_master getHeight]]
 set lane_points {}
 foreach {net_name offset} [list VDD $top_m6_lane_offset VSS [expr {$top_m6_lane_offset + $top_m6_pitch / 2}]] {
-  set columns {}
+  # A row above or below a pin's end is no landing
+  set list {}
   foreach mpin [[$lane_master findMTerm $net_name] getMPins] {
     foreach box [$mpin getGeometry] {
-      if {[[$box getTechLayer] getName] eq "M5"} {
-        lappend columns [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+      if {[[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+      for {set y $offset} {$y < $lane_height} {set y [expr {$y + $top_m6_pitch}]} {
+        if {$y >= [microns [$box yMin]] && $y <= [microns [$box yMax]]} {
+          lappend list [list M5 $x $y]
+        }
       }
     }
   }
-  set list {}
-  foreach x [lsort -real -unique $columns] {
-    for {set y $offset} {$y < $lane_height} {set y [expr {$y + $top_m6_pitch}]} {
-      lappend list [list M5 $x $y]
-    }
-  }
+  set list [lsort -real -index 1 [lsort -real -index 2 [lsort -unique $list]]]
   dict set lane_points $net_name $list
 }
 write_sources signoff/acq_lane.sources.toml "Lane supply feed points at the top's M6 landings" $lane_points
