@@ -1620,14 +1620,22 @@ module dunker_acq_tb;
     expect_register(ADDR_PLAY_ADDR, 32'h123, "PLAY_ADDR after an ignored PLAY_DATA");
     write_clear(ERR_BUSY);
 
-    // Configuration written while busy belongs to the next start
+    // Configuration written while busy belongs to the next start. The steps
+    // land within the first block, so the second hypothesis's peaks and
+    // surface show which rate and delay steps it took.
     register_write(ADDR_HYPS, 32'd1);
     register_write(ADDR_RATE0, 32'h0012_3456);
+    register_write(ADDR_RATE_STEP, 32'h0065_4321);
     register_write(ADDR_DELAY0, 32'h0000_7777);
+    register_write(ADDR_DELAY_STEP, 32'h00F0_0F00);
     for (int l = 0; l < 4; l++)
       register_write(ADDR_CARRIER + 16'(l), 32'h0F0F_0000 * (l + 1));
     expect_register(ADDR_HYPS, 32'd1, "HYPS written during the sweep");
     expect_register(ADDR_RATE0, 32'h0012_3456, "RATE0 written during the sweep");
+    expect_register(ADDR_RATE_STEP, 32'h0065_4321, "RATE_STEP written during the sweep");
+    check(core_cycles() < start_cycle + 30000,
+          $sformatf("configuration written %0d core cycles into the sweep, later than its first block",
+                    core_cycles() - start_cycle));
 
     // Capture enabled during the sweep
     register_write(ADDR_MODE, MODE_CAPTURE);
