@@ -61,3 +61,47 @@ the control draw passes; the open row was removed. Mutants 0, 1, 3 and 9
 still survive, for the reasons in the table above, and control mutant 103
 (the sweep start condition forced true for the rate step register) also
 survives within the control bar.
+
+Survivors of the sign-off runs on the routed levels
+===================================================
+
+The sign-off runs of both levels on the routed layouts left eleven
+survivors within the bars (lane 93.3% and 80%, top 86.7% and 95%). Each
+was applied by hand to a copy of the RTL and run through all six bench
+runs with a trace of every change at the register port, the interrupt and
+the scan outputs. One is now caught; for the other ten every trace equals
+the unmutated one, for the reasons in the next table.
+
+=====  ==================================================  =====================================================
+Level  Mutant                                              Finding
+=====  ==================================================  =====================================================
+top    sequencer ``rate_step`` load condition stuck at 1   Caught: the registers run now writes RATE_STEP and
+                                                           DELAY_STEP within the first block of a running sweep,
+                                                           and the second hypothesis's peaks and surface then
+                                                           differ from the model's
+lane   ``fft_address`` ``class_bit[0]`` stuck at 0         Equivalent: the second gap opens at bit 0 or 1 with
+                                                           the same address, since bit 0 is already 0 (8,192
+                                                           inputs tried, no output differs)
+lane   ``phasor_rotate`` ``sine[15]`` stuck at 0           The eighth-wave table of Section 3.2 keeps every sine
+                                                           part below 2^14, so bit 15 of a read is always 0
+lane   ``chirp_generator`` ``index_valid`` reset lost      Its only set term is reset from the second reset
+                                                           cycle on, so it is 0 when the reset ends
+lane   ``product_pass`` ``a_high`` enable stuck at 1       Reads come every other cycle, so the extra loads
+                                                           hold the same word or go to uncaptured products
+lane   ``load_pass`` ``valid_odd`` reset lost              The stray request of the first cycle meets buffer
+                                                           B's closed clock gate, and the next LOAD clears it
+lane   ``lane_control`` ``spec_of_a`` stuck at 1           A clock-gate enable only; the buffer's read data is
+top    lane 1 ``spec_of_b`` stuck at 1                     used only under ``pass_read`` or the FFT
+top    lane 2 ``spec_pass`` done compare stuck at 0        SPEC goes to lanes 0 and 1 only
+top    ``sample_packer`` ``word_free`` stuck at 1          At the specified clocks the core takes each word
+                                                           within about three edges of a 16-sample word
+top    lane 1 ``bank_we`` bit 3 stuck at 1                 Every FFT read of bank 3 is written back 13 cycles
+                                                           later, before any read, with the SRAM model that
+                                                           returns the old word on a write cycle
+=====  ==================================================  =====================================================
+
+The last finding rests on the SRAM model: a memory that returns the new
+word in a write cycle would show the stray write. The same study found
+that the reset synchronizer holds its internal reset for two cycles after
+a pulse that spans no clock edge, against the three of the specification,
+Section 6.3; the README lists it as open.
