@@ -44,41 +44,43 @@ proc is_sram {inst} {
 }
 
 # SRAM inputs need 50 ps of hold at every corner, and hold repair puts
-# its delay cells on the driver's net. Where that net also feeds logic,
-# as the surface sums feed the peak comparison, the cells land on setup
-# paths: 288 ps on the comparison at the top's global route in routing
-# run 4. Such an input gets a buffer of its own beside the pin, so that
-# hold repair delays it alone.
-set sram_input_buffer BUFx2_ASAP7_75t_L
+# its delay cells on the driver's net, ahead of any gate that the SRAM
+# shares with logic. At the top's global route in routing run 4 that put
+# 288 ps of delay cells on the peak comparison, since the surface sums
+# feed both. Each SRAM input short of the margin gets its delay cells at
+# its own pin instead, one a round.
+set sram_hold_cell HB4xp67_ASAP7_75t_L
 
-proc isolate_sram_inputs {} {
-  global sram_input_buffer
+proc pad_sram_holds {margin parasitics} {
+  global sram_hold_cell
   set count 0
-  foreach inst [[block] getInsts] {
-    if {![is_sram $inst]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $pin eq "clk" || $net eq "NULL" || [$net isSpecial]} {
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics $parasitics
+    set short 0
+    foreach inst [[block] getInsts] {
+      if {![is_sram $inst]} {
         continue
       }
-      set loads 0
-      foreach other [$net getITerms] {
-        if {[$other isInputSignal]} {
-          incr loads
+      foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        if {![$iterm isInputSignal] || $pin_name eq "clk" || [$iterm getNet] eq "NULL"} {
+          continue
         }
+        set pin [get_pins [$inst getName]/$pin_name]
+        set slack [get_property $pin slack_min]
+        if {$slack eq "" || $slack >= $margin} {
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -buffer_cell $sram_hold_cell -load_pins $pin \
+          -location [list [microns $x] [microns $y]] \
+          -buffer_name sram_hold_$count -net_name sram_hold_net_$count
+        incr count
+        incr short
       }
-      if {$loads < 2} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $sram_input_buffer \
-        -load_pins [get_pins [$inst getName]/$pin] \
-        -location [list [microns $x] [microns $y]] \
-        -buffer_name sram_input_$count -net_name sram_input_net_$count
-      incr count
+    }
+    if {$short == 0} {
+      break
     }
   }
   return $count

@@ -79,13 +79,13 @@ if {[catch {detailed_placement -max_displacement $place_max_displacement} messag
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
-if {$level eq "dunker_acq"} {
-  puts "[isolate_sram_inputs] SRAM inputs on buffers of their own"
-}
 estimate_parasitics -placement
 
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 6 -skip_pin_swap
+if {$level eq "dunker_acq"} {
+  puts "[pad_sram_holds $hold_margin -placement] delay cells at SRAM inputs"
+}
 repair_timing -hold -hold_margin $hold_margin \
   -max_buffer_percent $hold_max_buffer_percent
 

@@ -35,6 +35,9 @@ global_route -end_incremental -congestion_report_file $report_dir/6_route_conges
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -max_passes 4 -skip_pin_swap
+if {$level eq "dunker_acq"} {
+  puts "[pad_sram_holds $hold_margin -global_routing] delay cells at SRAM inputs"
+}
 repair_timing -hold -hold_margin $hold_margin \
   -max_buffer_percent $hold_max_buffer_percent
 global_route -start_incremental
