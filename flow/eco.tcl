@@ -107,8 +107,12 @@ dict for {name net} $touched {
 append text "Cells new, resized or moved: $changed, removed: $removed, nets routed again: [dict size $touched]\n"
 puts $text
 
+# The router goes over the whole die even for a few nets, so it runs only
+# when repair changed something.
 global_route -end_incremental
-detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $report_dir/6_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 filler_placement [concat $fill_masters [string map {_L _SL} $fill_masters]]
 global_connect
