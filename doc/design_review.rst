@@ -89,7 +89,8 @@ The findings of the first review are listed in the next table.
      - Synchronous reset did not reach flops behind a closed clock gate.
      - Serious
      - Every clock-gate wrapper is open while its domain is in reset, and
-       each internal reset lasts at least three cycles.
+       each internal reset lasts at least two cycles, so that a flop behind
+       a gate sees it on the edge after the gate opens.
      - The four-state Icarus reset check with every group idle; gate-level
        simulation from an all-ones start.
    * - R8

@@ -451,11 +451,13 @@ the destination clock.
 ----------
 
 Each domain has an active-low reset pin. Its synchronizer has two catch
-stages with an asynchronous clear, so that a short pulse is seen, and two
+stages with an asynchronous clear, so that a short pulse is seen, and three
 plain stages after them, so that both assertion and release reach the
-synchronous-reset flops on one timed edge. Every internal reset lasts at
-least three cycles of its clock, and every clock gate is open while its
-domain is in reset. The lanes receive their reset as a registered signal
+synchronous-reset flops on one timed edge. An internal reset lasts two
+cycles of its clock after a pin pulse that spans no clock edge, and one
+cycle more for each edge that the pulse spans. Every clock gate is open
+while its domain is in reset, so a flop behind a gate sees the reset on
+the edge after its gate opens. The lanes receive their reset as a registered signal
 from the top. What each reset alone does is given in the interface
 document, Section 5.
 
@@ -627,6 +629,19 @@ the 431.89 by 389.34 um die, and the sign-off drop analysis of the top is
 fed at exactly these points. The lane's analysis is fed where the top's
 M6 straps cross its M5 power pins (Section 7.3): 442 points a rail.
 Both lists are generated from the top's power grid by the flow.
+
+7.8 Hold at the SRAM inputs
+---------------------------
+
+Each SRAM needs 50 ps of hold at its inputs at every corner, and is
+clocked up to about 70 ps after the registers that feed it. Hold repair
+puts its delay cells on the driver's net, ahead of any gate that the SRAM
+shares with logic. At the top the surface sums feed both the surface
+SRAM and the peak comparison, and at global route that put 288 ps of
+delay cells on the comparison. The top therefore gives each SRAM input
+that is short of the 20 ps repair margin its own delay cells (HB4xp67)
+at the pin, one a round, before the general hold repair. In routing run 4
+the clock-tree stage placed 1,169 of them and global route 111 more.
 
 8. RTL freeze
 =============
