@@ -16,14 +16,11 @@ read_constraints
 set_dont_use $dont_use_layout
 set_routing_layers -signal $min_signal_layer-$top_layer -clock $min_signal_layer-$top_layer
 
-# The timer sees the extraction only once it is read back, at each corner
-proc extract_and_read {name} {
-  global platform_dir build_dir
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$name.spef
-  }
+# The routed stage's parasitics come from a session of their own
+# (flow/extract.tcl): extraction here would drop the router's patches,
+# and the router would then see half a million minimum-area markers.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_route.spef
 }
 
 proc slack_line {label} {
@@ -32,7 +29,6 @@ proc slack_line {label} {
   return [format "%-8s setup %7.1f ps  hold %7.1f ps" $label $setup $hold]
 }
 
-extract_and_read 6_eco_before
 set text "[slack_line Before]\n"
 puts $text
 report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_electrical_before.txt
@@ -121,7 +117,12 @@ check_placement -verbose
 write_checkpoint 6_eco
 save_layout_image 6_eco
 
-extract_and_read 6_eco_after
+# The database is written, so the extraction may drop the patches now
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_eco.spef
+}
 append text "[slack_line After]\n"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_electrical_after.txt
 stage_report 6_eco_summary.txt $text

@@ -71,7 +71,7 @@ SOURCES_place     := flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_cts       := flow/cts.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_grt       := flow/grt.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_route     := flow/route.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
-SOURCES_eco       := flow/eco.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+SOURCES_eco       := flow/eco.tcl flow/extract.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_final     := flow/final.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_views     := flow/views.tcl $(FLOW_COMMON) constraints/acq_lane.func.sdc
 STAMP_DIR         := $(LEVEL_DIR)/stamps
@@ -115,15 +115,17 @@ $(LEVEL_DIR)/6_grt.odb: $(LEVEL_DIR)/5_cts.odb $(STAMP_DIR)/grt.sum
 $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/6_grt.odb $(STAMP_DIR)/route.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/route.tcl,6_route)
 
-# The top is repaired once more on its routed database with extracted
-# parasitics. The lane's routed database goes to the final stage as it is.
-ifeq ($(LEVEL),acq_lane)
-FINAL_SOURCE := 6_route
-else
-FINAL_SOURCE := 6_eco
-endif
+# Repair on the routed database with extracted parasitics. The stage is
+# not yet part of either level's chain: both routed databases go to the
+# final stage as they are (FINAL_SOURCE = 6_eco takes the repaired one).
+# The extraction runs in a session of its own, since it drops the
+# router's patches from the database that it reads.
+FINAL_SOURCE ?= 6_route
 
-$(LEVEL_DIR)/6_eco.odb: $(LEVEL_DIR)/6_route.odb $(STAMP_DIR)/eco.sum
+$(LEVEL_DIR)/6_route.spef: $(LEVEL_DIR)/6_route.odb
+	$(call run_stage,env EXTRACT_STAGE=6_route $(OPENROAD) -no_init -exit flow/extract.tcl,6_extract)
+
+$(LEVEL_DIR)/6_eco.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_route.spef $(STAMP_DIR)/eco.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/eco.tcl,6_eco)
 
 $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/$(FINAL_SOURCE).odb $(STAMP_DIR)/final.sum
