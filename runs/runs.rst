@@ -31,6 +31,14 @@ acq_lane_grt_r1        acq_lane    4d21895   global rt   -4.5 ps    -0.01   +9.1
 dunker_acq_grt_r1      dunker_acq  4d21895   global rt   +7.2 ps    0.0     +9.9 ps    0         4,025.2 um2
 acq_lane_route_r3      acq_lane    2469e83   routed      +11.2 ps   0.0     -1.2 ps    0 DRC     -
 dunker_acq_route_r3    dunker_acq  2469e83   routed      -49.2 ps   -1.08   -8.3 ps    1 DRC     -
+dunker_acq_place_r5    dunker_acq  1b19845   placement   -32.6 ps   -0.17   +21.0 ps   0         3,685.0 um2
+dunker_acq_cts_r3      dunker_acq  1b19845   clock tree  +37.4 ps   0.0     +15.5 ps   -         4,244.4 um2
+dunker_acq_grt_r2      dunker_acq  1b19845   global rt   -6.6 ps    -0.03   +19.9 ps   0         4,288.6 um2
+dunker_acq_cts_r4      dunker_acq  170691d   clock tree  +37.4 ps   0.0     +12.7 ps   -         4,304.6 um2
+dunker_acq_grt_r3      dunker_acq  170691d   global rt   -62.5 ps   -1.84   +20.0 ps   0         4,344.6 um2
+dunker_acq_cts_r5      dunker_acq  9c8442b   clock tree  +40.8 ps   0.0     +15.7 ps   -         4,320.4 um2
+dunker_acq_grt_r4      dunker_acq  9c8442b   global rt   +17.7 ps   0.0     +20.0 ps   0         4,362.6 um2
+dunker_acq_route_r4    dunker_acq  9c8442b   routed      +42.2 ps   0.0     -2.4 ps    0 DRC     -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -53,11 +61,21 @@ Placement run 4 of the top repeated run 3 with the rewritten spectrum
 store and the supply connection of repair cells; its figures are the
 same, and the floorplan check passes on it.
 
+Placement run 5 and the runs after it of the top were built on the
+routed lane's views (routing run 3 of the lane, whose final stage was made
+again with the renamed port registers). Clock-tree runs 3 to 5 and global
+routes 2 to 4 are the attempts A to C of ``dunker_acq_route_r4.rst``;
+attempts A and B were stopped in detailed routing. The routed figures of
+run 4 are from the flow's final stage on the routed database, without
+the ECO stage.
+
 The records are ``acq_lane_place_r1.rst`` to ``acq_lane_place_r3.rst``,
 ``dunker_acq_place_r2.rst`` (runs 1 and 2 of the top),
 ``dunker_acq_place_r3.rst``, ``acq_lane_cts_r2.rst`` and
-``dunker_acq_cts_r2.rst`` (runs 1 and 2 of each level's clock tree), and
-``route_r1.rst`` (detailed routing, runs 1 to 3). The pictures
+``dunker_acq_cts_r2.rst`` (runs 1 and 2 of each level's clock tree),
+``route_r1.rst`` (detailed routing, runs 1 to 3) and
+``dunker_acq_route_r4.rst`` (the top's routing run 4). The pictures
 ``acq_lane_place.png`` and ``dunker_acq_place.png`` are of the last
 placement run of each level, and ``acq_lane_route.png`` and
-``dunker_acq_route.png`` of routing run 3.
+``dunker_acq_route.png`` of the lane's routing run 3 and the top's
+routing run 4.
