@@ -18,39 +18,44 @@ in `doc/interface.rst`, the review of the plan is in
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 9452cc9
-(the specification, Section 8). Both levels are routed and streamed to
-GDS, and the first full `signoff` run of each level has been made on
-them: both verdicts are FAIL, with 17 checks passed at each level
-(`runs/signoff_r1.rst`). Every miss stands
-in `signoff/pending` with its figure and cause. Flow figures come from the
-runs listed with their commits in `runs/runs.rst`. Sign-off run 1 used
-the configuration of commit f9dbdee on the layouts of routing run 3; the
-lane's partial rerun, the project's checks on the routed data and the
-list of open items are from commits 3769dd9 to this one.
+(the specification, Section 8); the one change after it, a guard that
+keeps the top's RTL assertions quiet until the first reset, changes no
+synthesized netlist. Both levels are routed and streamed to GDS, and a
+second `signoff` run of each level has been made on them
+(`runs/signoff_r2.rst`). Every miss stands in `signoff/pending` with its
+figure and cause.
+
+The lane's figures come from its routing run 3 with the final stage of
+commit 1b19845, and its sign-off run 2 from the same commit (its drop
+analysis from commit a628df8, after the feed points were mended). The top was rebuilt on the routed lane's
+views: placement at 1b19845, clock tree to detailed routing at 9c8442b,
+final stage, GDS and sign-off run 2 at ab9f6dc.
+The project's own checks ran on those outputs. `runs/runs.rst` lists
+every flow run with its commit.
 
 The next table gives the targets of the specification against what has
 been measured.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +11.2 ps; top -49.2 ps in the peak comparison | sign-off run 1, `slack` |
-| Hold, fast corner | no negative slack | Lane -1.2 ps (one SRAM input); top -8.3 ps (18 SRAM inputs) | sign-off run 1, `slack` |
+| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +11.2 ps; top met (flow's extraction +42.2 ps) | sign-off run 2, `slack` |
+| Hold, fast corner | no negative slack | Lane -1.2 ps (one SRAM input); top -2.4 ps (one scan input of a spectrum store register) | sign-off run 2, `slack` |
 | Throughput | at most 35,000 cycles a block and hypothesis | 30,873 | `bench_hypothesis_cycles`, sign-off bench |
 | Testbench on the RTL | every run passes | 6 of 6 runs pass at both levels | sign-off `bench` |
-| Testbench on the netlists | every run passes | fails: assertions evaluated before reset stop the runs at 0 or 4 ns | sign-off `gatesim` |
+| Testbench on the netlists | every run passes | Lane 12 of 12 items; top 0 of 12: the lane RTL's assertions fire before reset | sign-off `gatesim` |
 | Coverage | 90% of lines and branches | Lane RTL 100% and 99.7%; top 97.9% and 95.7% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | Lane 93.3% and 80%; top 86.7% and 95% | sign-off `mutants`, `runs/mutants.rst` |
-| Equivalence | final = synthesized = RTL | proved at the lane (4,920 registers) and the top | sign-off `equiv`, `rtl` |
-| Lane utilization | 54% routed | 51.1% | `signoff/pending` (shares), the specification, Section 7.1 |
-| SLVT share | at most 35% of cells at each level | Lane 13.0%, top 15.6% | project share check |
-| Clock insertion | 600 ps from the pin; 340 ps to a lane port, 210 ps inside a lane | 513.2 ps; lane ports at 265.9 to 300.5 ps; 203.3 ps inside a lane (slow corner, flat) | project clock check on the sign-off outputs |
+| Equivalence | final = synthesized = RTL | proved at both levels | sign-off `equiv`, `rtl` |
+| Lane utilization | 54% routed | 51.1% | project share check |
+| SLVT share | at most 35% of cells at each level | Lane 13.0%, top 14.2% | project share check |
+| Clock insertion | 600 ps from the pin; 340 ps to a lane port, 210 ps inside a lane | 538.0 ps; lane ports at 289.5 to 304.8 ps; 203.1 ps inside a lane (slow corner, flat) | project clock check on the sign-off outputs |
 | Port-register skew | within 5% of the period at ASAP7 | Lane 24.4 ps against 45.5 ps | sign-off `clocks` |
-| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | not measured: the sign-off power run stops on a SPEF name clash | `signoff/pending` |
+| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.66%; top 12.4% (VDD) and 6.6% (VSS) | sign-off `ir` |
 | Scan shift | every chain shifts | 4 of 4 lane chains and 22 of 22 top chains, on the routed netlists | `make scan-shift` |
 | Reset, four-state | no control output unknown after reset | passes on the RTL and the synthesized top | `make reset-check` |
-| Clock skew, flat | 100 ps over every core register | 111.2 ps (slow), 104.6 ps (fast); insertion 513.2 ps, lane ports at up to 300.5 ps, 203.3 ps inside a lane | project clock check on the sign-off outputs |
-| Flat timing | no negative slack in either mode or corner | setup -49.2 ps, hold -8.3 ps (the top's misses) | project flat-timing check |
-| Kit update what-if | the gap the ECO faces | M2 to M5 capacitance +10%: lane setup +11.2 to -5.8 ps, top -49.2 to -63.3 ps | project capacitance what-if |
+| Clock skew, flat | 100 ps over every core register | 120.8 ps (slow), 104.6 ps (fast) | project clock check on the sign-off outputs |
+| Flat timing | no negative slack in either mode or corner | setup +11.2 ps (inside the lane), hold -2.4 ps (5 endpoints) | project flat-timing check |
+| Kit update what-if | the gap the ECO faces | M2 to M5 capacitance +10%: lane setup +11.2 to -5.8 ps, top +42.2 to +21.7 ps | project capacitance what-if |
 | Kit update by ECO | no banned cell, no moved macro, pin or outline | not started | |
 
 ## Open items
@@ -58,55 +63,58 @@ been measured.
 The items below are open, each with its reason; the sign-off misses stand
 in `signoff/pending` with their figures.
 
-- **Top timing.** The routed top misses setup by 49.2 ps in the peak
-  comparison and hold by 8.3 ps at SRAM inputs. The ECO stage
-  (`flow/eco.tcl`) stopped in detailed routing on its first trial, on the
-  lane (`checkConnectivity break`); a register after the peak comparison
-  is the change after the freeze if repair cannot close the path.
-- **Register names at output ports.** Registers named after the output
-  port they drive clash with the port in the extracted SPEF, which stops
-  the sign-off power and IR runs at both levels. They are to be renamed at
-  synthesis; the rebuild that takes this has not been made.
-- **Assertions at power-up.** RTL assertions are evaluated before the
-  first reset in the gate-level runs, which start from random register
-  values, and stop them; two also fire in the four-state reset check. They
-  need a guard that waits for the first reset, a change after the freeze.
-- **Router patches.** The first final stage extracted before it wrote the
-  database, which dropped the router's patches and caused the routing,
-  DRC and LVS misses of sign-off run 1. The stage now writes first; the
-  lane, streamed again, passes routing, DRC and LVS in a partial run
-  (`runs/signoff_r1.rst`); the top has not been streamed again yet.
-- **Top built on early lane views.** The top was placed, clock-treed and
-  routed on the lane's views from its clock-tree run; only its final stage
-  read the routed lane's views. `make gds LEVEL=dunker_acq` rebuilds it on
-  the routed lane's views, which has not been done.
+- **Top supply drop.** With the register names fixed, the top's drop
+  analysis runs and reads 12.4% on VDD and 6.6% on VSS against 1.7%. The
+  worst node is each lane's, whose whole current the analysis draws at
+  one point; the top's own cells still drop up to 69 mV (9.9%), so the
+  M8 and M9 mesh and the bump array of Section 7.7 are too weak for the
+  lanes' 164 mW. The grid needs wider upper straps or more bumps, which
+  rebuilds the top from its power grid.
+- **Hold.** The lane misses hold by 1.2 ps at one SRAM input, and the top
+  by 2.4 ps on one scan input. The ECO stage (`flow/eco.tcl`) is written
+  but not yet in the chain: its first form extracted parasitics in its
+  own session, which dropped the router's patches, and its router then
+  saw 550,000 minimum-area markers. It now reads a separate extraction;
+  its trial on the routed top is recorded in `runs/signoff_r2.rst`.
+- **Electrical.** The lane has 2 slew and 3 capacitance misses of under
+  5%; the top has 2 slew misses at the slow corner (0.348 ns at a scan
+  input buffer) and 18 at the fast corner (0.336 ns on one 60-load net).
+- **Top gate-level runs.** The top simulates the lane as its RTL, whose
+  assertions stop every random-start run before the reset arrives. The
+  same guard as the top's changes the lane's synthesized netlist (ABC
+  maps 46,900 cells against 47,021), so it waits for the next lane
+  rebuild.
 - **Lane outline.** The routed lane reads 51.1% against 54%. The outline
-  that 54% gives, 132.55 by 181.44 um, is derived in the specification;
-  the present 139.97 by 181.44 um stays until the next full rebuild.
-- **Lane clock budget.** The lane's routed view gives a mean latency of
-  169.1 ps from its port; the flat insertion and skew over every core
-  register come from the project's clock check.
-- **Clock skew.** The flat skew over every core register is 111.2 ps
-  against 100 ps: the top's own registers spread from 402 to 513 ps, and
-  the lane ports from 265.9 to 300.5 ps, since the routed lane H is no
-  longer symmetric.
-- **Summed IR drop.** The project's IR check cannot form the sum without
-  the levels' IR figures, which the sign-off runs do not give yet.
-- **Mutant survivors.** The survivors of both draws (four general at the
-  top, two general and four control at the lane) have no better test yet.
-- **CI time.** A run of `.ci/run` took about 43 minutes on commit 47fd100,
-  over the 20-minute aim; coverage now adds about four minutes.
-- **Bench time.** The six runs took 69 to 84 s together in the sign-off
-  runs, over the 40 s aim, which makes gate-level simulation and mutants
-  slow. The sign-off tool notes this; it is not a failure.
+  that 54% gives is derived in the specification, Section 7.1; the
+  present 139.97 by 181.44 um stays until the next full rebuild.
+- **Clock skew.** The flat skew over every core register is over 100 ps:
+  the surface units' gated branches spread their registers, and the tree
+  builder does not balance gated branches against the lanes.
+- **Reset length.** The reset synchronizer holds its internal reset for
+  two cycles after a pulse that spans no clock edge. The specification
+  (Section 6.3) now says so, and the design review's fix R7 rests on two;
+  the RTL comment in `rtl/common/reset_sync.sv` still says three, to be
+  corrected with the next RTL change.
+- **Mutant survivors.** Ten survivors of the two draws cannot change an
+  output that the bench can see; the reasons are in `runs/mutants.rst`.
+  One of them, a stray SRAM write, rests on the SRAM model returning the
+  old word in a write cycle.
+- **Levels and record.** The top's `levels` check needs a passing lane
+  run, and neither level has a clean run to record with `--record`.
+- **CI time.** A serial run of `.ci/run` took about 32 minutes, over the
+  20-minute aim. Its three groups now run side by side; the time of that
+  form has not been measured yet.
+- **Bench time.** The six runs take 54 to 73 s together, over the 40 s
+  aim, which makes gate-level simulation and mutants slow. The sign-off
+  tool notes this; it is not a failure.
 - **Size against the estimates.** The lane is 47,021 cells at synthesis
   against the plan's estimate of 26,000, within the locked limit of 52,000
   times 1.5; the top die is 431.9 by 389.3 um against about 396 by 345 um.
-- **Rebuild from a clean checkout.** The placement checkpoints under the
-  present runs were made on commit 22451d4, before the lane SDC drove its
-  clock port by a clock buffer, and the stages after them were run by hand
-  or by make on kept checkpoints; `make signoff` from a clean checkout has
-  not been run.
+- **Rebuild from a clean checkout.** The placement checkpoints of the
+  lane were made on commit 22451d4, and the stages after them were run by
+  make on kept checkpoints, some stamps being rewritten where a script
+  change provably left the lane's stage alone (`runs/signoff_r2.rst`).
+  `make signoff` from a clean checkout has not been run.
 
 ## Building and testing
 
