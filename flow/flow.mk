@@ -43,7 +43,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco final gds views check-floorplan check-floorplan-fault flow-clean
+.PHONY: synth floorplan pdn place cts grt route eco final gds views sources check-floorplan check-floorplan-fault flow-clean
 
 synth:     $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
@@ -189,6 +189,15 @@ ifneq ($(LEVEL),acq_lane)
 $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_DIR)/final.gds: FORCE
 	$(MAKE) -f flow/flow.mk $(if $(filter final,$(LANE_VIEW_STAGE)),gds,place) LEVEL=acq_lane
 endif
+
+# ----------------------------------------------------------------------
+# Supply feed points
+# ----------------------------------------------------------------------
+
+# Both levels' sign-off feed points come from the top's power grid and
+# are committed as signoff/*.sources.toml.
+sources: $(BUILD_DIR)/dunker_acq/3_pdn.odb
+	env LEVEL=dunker_acq $(OPENROAD) -no_init -exit flow/sources.tcl
 
 # ----------------------------------------------------------------------
 # Checks

@@ -133,6 +133,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make gds LEVEL=acq_lane` | Lane flow to GDS: synthesis, floorplan, power grid, scan and placement, clock tree, global and detailed routing, fill, extraction, GDS |
 | `make views` | Lane abstract, timing models and mean clock latency for the top, from the routed lane |
 | `make gds LEVEL=dunker_acq` | Top flow to GDS on the lane's views |
+| `make sources LEVEL=dunker_acq` | Sign-off supply feed points of both levels, from the top's power grid |
 | `make scan-shift LEVEL=acq_lane` | Scan shift through every chain of a level's final netlist |
 | `make reset-check` | Four-state reset check of the top RTL |
 | `make checks` | Flat timing, clock insertion and skew, SLVT share and utilization, summed IR drop, capacitance what-if |
