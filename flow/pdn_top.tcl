@@ -35,9 +35,12 @@ add_pdn_stripe -grid top -layer M6 -width $top_m6_width -spacing $m6_spacing \
   -pitch $top_m6_pitch -offset $m6_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M7 -width $top_m7_width -spacing $top_m7_spacing \
   -pitch $top_m7_pitch -offset $top_m7_offset -starts_with POWER
-add_pdn_stripe -grid top -layer M8 -width $top_m8_width -spacing $top_m8_width \
+# M8 and M9: VDD and VSS straps evenly spaced, half a pitch apart.
+add_pdn_stripe -grid top -layer M8 -width $top_m8_width \
+  -spacing [expr {$top_m8_pitch / 2 - $top_m8_width}] \
   -pitch $top_m8_pitch -offset [expr {$top_m8_pitch / 4}] -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $top_m9_width -spacing $top_m9_width \
+add_pdn_stripe -grid top -layer M9 -width $top_m9_width \
+  -spacing [expr {$top_m9_pitch / 2 - $top_m9_width}] \
   -pitch $top_m9_pitch -offset [expr {$top_m9_pitch / 4}] -starts_with POWER
 
 add_pdn_connect -grid top -layers {M1 M2}

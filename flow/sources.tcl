@@ -58,16 +58,30 @@ proc write_sources {path title points} {
 # Bumps
 # ----------------------------------------------------------------------
 
-# Flip-chip bumps stand in a 40 um array over the die, VDD and VSS
-# alternating in a checkerboard, so each rail has a bump every 80 um
-# along its own M9 straps. A bump's 16 um pad covers three points of the
-# strap under it, 6 um apart.
+# Flip-chip bumps stand in a 40 um array centred on the die, as many as
+# keep each pad at least 4 um inside the die's edge, VDD and VSS
+# alternating in a checkerboard. A bump's 16 um pad
+# lies on every M9 strap of its rail whose width falls wholly under the
+# pad (one or two at the mesh's 10 um pitch), and meets each such strap at
+# three points 6 um apart.
 set bump_pitch 40.0
+set bump_pad 16.0
 set bump_pad_points {-6.0 0.0 6.0}
 
 set die [[block] getDieArea]
+set die_x0 [microns [$die xMin]]
+set die_x1 [microns [$die xMax]]
 set die_y0 [microns [$die yMin]]
 set die_y1 [microns [$die yMax]]
+set m9_half [expr {$top_m9_width / 2}]
+# Bump count and first centre along one axis of the die
+proc bump_axis {lo hi pitch pad} {
+  set count [expr {int(floor(($hi - $lo - $pad - 8.0) / $pitch)) + 1}]
+  set first [expr {$lo + (($hi - $lo) - ($count - 1) * $pitch) / 2}]
+  return [list $count $first]
+}
+lassign [bump_axis $die_x0 $die_x1 $bump_pitch $bump_pad] bump_columns bump_x0
+lassign [bump_axis $die_y0 $die_y1 $bump_pitch $bump_pad] bump_rows bump_y0
 set top_points {}
 foreach {net_name phase} {VDD 0 VSS 1} {
   set columns [strap_centres $net_name M9 x]
@@ -75,16 +89,31 @@ foreach {net_name phase} {VDD 0 VSS 1} {
     error "no M9 straps on $net_name"
   }
   set list {}
-  set column_index 0
-  foreach x $columns {
-    set first [expr {$die_y0 + $bump_pitch / 2 + (($column_index + $phase) % 2) * $bump_pitch}]
-    for {set y $first} {$y < $die_y1 - 8.0} {set y [expr {$y + 2 * $bump_pitch}]} {
-      foreach offset $bump_pad_points {
-        lappend list [list M9 $x [expr {$y + $offset}]]
+  set bumps 0
+  for {set column_index 0} {$column_index < $bump_columns} {incr column_index} {
+    set bx [expr {$bump_x0 + $column_index * $bump_pitch}]
+    for {set row_index 0} {$row_index < $bump_rows} {incr row_index} {
+      set by [expr {$bump_y0 + $row_index * $bump_pitch}]
+      if {($column_index + $row_index) % 2 == $phase} {
+        set under {}
+        foreach x $columns {
+          if {$x - $m9_half >= $bx - $bump_pad / 2 && $x + $m9_half <= $bx + $bump_pad / 2} {
+            lappend under $x
+          }
+        }
+        if {[llength $under] == 0} {
+          error [format "%s bump at (%.3f, %.3f) covers no M9 strap of its rail" $net_name $bx $by]
+        }
+        foreach x $under {
+          foreach offset $bump_pad_points {
+            lappend list [list M9 $x [expr {$by + $offset}]]
+          }
+        }
+        incr bumps
       }
     }
-    incr column_index
   }
+  puts [format "%s: %d bumps, %d feed points" $net_name $bumps [llength $list]]
   dict set top_points $net_name $list
 }
 write_sources signoff/dunker_acq.sources.toml "Top supply feed points at the bump sites" $top_points
