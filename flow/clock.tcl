@@ -18,19 +18,25 @@ set cts_args [list -sink_clustering_enable -repair_clock_nets \
   -root_buf $clock_root_buffer -buf_list $clock_buffers]
 
 # Repair margins in ps. Hold keeps 10 ps inside a block for the 4 to 6 ps
-# that flat timing reads worse than the block alone. At the top, routing
-# run 3 lost 56 ps of setup and 18 ps of hold between the global-route
-# estimate and extraction, mostly on small cells driving wires across the
-# surface column, so the top repairs to wider margins and to a slew
-# limit 20% inside the Liberty's.
+# that flat timing reads worse than the block alone, and the lane adds
+# 5 ps for an SRAM input that lost 11 ps of hold to routing in routing
+# run 3 (-1.2 ps at sign-off). Slew and capacitance are repaired 10%
+# inside their limits at the lane, where routing left 2 slew and 3
+# capacitance misses of under 5%. At the top, routing run 3 lost 56 ps of
+# setup and 18 ps of hold between the global-route estimate and
+# extraction, mostly on small cells driving wires across the surface
+# column, so the top repairs to wider margins and to a slew limit 20%
+# inside the Liberty's.
 if {$level eq "dunker_acq"} {
   set setup_margin 40
   set hold_margin  20
   set slew_margin  20
+  set cap_margin   0
 } else {
   set setup_margin 10
-  set hold_margin  10
-  set slew_margin  0
+  set hold_margin  15
+  set slew_margin  10
+  set cap_margin   10
 }
 set hold_max_buffer_percent 10
 

@@ -81,7 +81,7 @@ read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 6 -skip_pin_swap
 if {$level eq "dunker_acq"} {
   puts "[pad_sram_holds $hold_margin -placement] delay cells at SRAM inputs"

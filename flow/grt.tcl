@@ -28,7 +28,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair on global-route estimates, then route the moved cells again
-repair_design -slew_margin $slew_margin
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement -max_displacement $place_max_displacement
 global_route -end_incremental -congestion_report_file $report_dir/6_route_congestion_repair_design.rpt

@@ -666,6 +666,15 @@ module acq_lane (
   // Checks
   // ----------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is random
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!lane_rst_n)
+      reset_seen <= 1'b1;
+  end
+
   // At most one pass requests any bank of a buffer in a cycle.
   function automatic logic one_or_none(input logic [3:0] requests);
     return (requests & (requests - 4'd1)) == 4'd0;
@@ -673,7 +682,7 @@ module acq_lane (
 
   for (genvar b = 0; b < 4; b++) begin : g_bank_check
     always @(posedge core_clk) begin
-      if (lane_rst_n) begin
+      if (lane_rst_n && reset_seen) begin
         a_single: assert (one_or_none({load_a_ce[b], product_ce[b], post_ce[b], spec_a_ce[b]}));
         b_single: assert (one_or_none({load_b_ce[b], product_ce[b], post_ce[b], spec_b_ce[b]}));
       end
@@ -681,10 +690,11 @@ module acq_lane (
   end
 
   always @(posedge core_clk) begin
-    if (lane_rst_n) begin
+    if (lane_rst_n && reset_seen) begin
       twiddle_single: assert (one_or_none({1'b0, fft_table_ce, second_table_ce, write_twiddle}));
       chirp_single:   assert (one_or_none({2'b0, first_table_ce, write_chirp}));
     end
   end
+`endif
 
 endmodule

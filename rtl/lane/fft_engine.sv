@@ -199,11 +199,21 @@ module fft_engine (
                            (read_second_hit & write_second_hit) |
                            (write_first_hit & write_second_hit));
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is random
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!bank_conflict);
     end
   end
+`endif
 
   // ----------------------------------------------------------------------
   // Twiddle lookup

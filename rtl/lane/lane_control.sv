@@ -173,10 +173,20 @@ module lane_control (
   // Checks
   // ----------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is random
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       command_while_busy: assert (!(cmd_valid && busy));
     end
   end
+`endif
 
 endmodule

@@ -169,10 +169,20 @@ module product_pass (
   // Checks
   // ----------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is random
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && (pipe[2] || pipe[3])) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && (pipe[2] || pipe[3])) begin
       reference_present: assert (ref_valid);
     end
   end
+`endif
 
 endmodule

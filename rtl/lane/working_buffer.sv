@@ -88,10 +88,20 @@ module working_buffer (
   // Checks
   // ----------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Checks start at the first reset, since the state before it is random
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       single_bank_access: assert ((fft_ce & pass_ce) == 4'd0);
     end
   end
+`endif
 
 endmodule
