@@ -34,7 +34,7 @@ module reset_sync (
   // Plain flops after the catch make the assertion synchronous as well as
   // the release, so every synchronous-reset load sees the reset on the same
   // edge and the path is timed. Three of them hold the internal reset for
-  // at least three cycles after a pulse that spans no clock edge.
+  // at least two cycles after a pulse that spans no clock edge.
   logic hold1;
   logic hold2;
   logic hold3;
