@@ -621,14 +621,18 @@ clock buffer, as the top's tree drives it.
 ----------------------
 
 Power enters the top through flip-chip bumps on M9. The bumps stand in a
-40 um array over the die, with VDD and VSS alternating in a checkerboard,
-so that each rail has a bump every 80 um along its own M9 straps, which
-run at a pitch of 40 um. A bump's 16 um pad is modelled as three feed
-points on the strap under it, 6 um apart. This gives 55 bumps a rail on
-the 431.89 by 389.34 um die, and the sign-off drop analysis of the top is
-fed at exactly these points. The lane's analysis is fed where the top's
-M6 straps cross its M5 power pins (Section 7.3): 442 points a rail.
-Both lists are generated from the top's power grid by the flow.
+40 um array centred on the die, with VDD and VSS alternating in a
+checkerboard: 11 columns by 10 rows on the 431.89 by 389.34 um die, 55
+bumps a rail. The M8 and M9 straps are 1.6 um wide at a pitch of 10 um,
+VDD and VSS alternating every 5 um, so that each bump's 16 um pad lies on
+one or two straps of its rail. The pad is modelled as three feed points
+6 um apart on each such strap, and the sign-off drop analysis of the top
+is fed at exactly these points. Sign-off run 2 used a 40 um strap pitch
+with one strap under each pad, and the top's own cells then dropped up to
+69 mV: a single 1.6 um M9 strap carried each bump's current 40 um either
+way. The lane's analysis is fed where the top's M6 straps cross its M5
+power pins (Section 7.3): 442 points a rail. Both lists are generated
+from the top's power grid by the flow.
 
 7.8 Hold at the SRAM inputs
 ---------------------------
@@ -650,6 +654,23 @@ The RTL is frozen at commit 9452cc9, the last commit that changed a file
 under ``rtl/``. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and its commit records that reason.
 The bench's line and branch coverage is checked in CI from the freeze on.
+
+Changes after the freeze, each with its reason:
+
+========  ==============================================================
+Commit    Change and reason
+========  ==============================================================
+1b19845   Assertions of the top wait for the first reset (simulation
+          only; the top's gate-level run failed on them before reset).
+          The top's synthesized netlist is byte-identical.
+c1b2ee9   Assertions of the lane wait for the first reset (simulation
+          only; the top's gate-level run, which simulates the lane as its
+          RTL, failed at ``lane_control`` before the first reset). The
+          lane's synthesized netlist changes (ABC maps 46,900 cells in a
+          trial, against 47,021), so the lane was built again.
+e930062   Comment in the reset synchronizer: two cycles of internal reset
+          at the least, as Section 6.3 states (no code line moves).
+========  ==============================================================
 
 At the freeze the lane met the cycle after routing. The top's 39-bit peak
 comparison, which missed the cycle by 20.2 ps at placement, met it on the
