@@ -115,12 +115,12 @@ $(LEVEL_DIR)/6_grt.odb: $(LEVEL_DIR)/5_cts.odb $(STAMP_DIR)/grt.sum
 $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/6_grt.odb $(STAMP_DIR)/route.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/route.tcl,6_route)
 
-# Repair on the routed database with extracted parasitics. The stage is
-# not yet part of either level's chain: both routed databases go to the
-# final stage as they are (FINAL_SOURCE = 6_eco takes the repaired one).
-# The extraction runs in a session of its own, since it drops the
-# router's patches from the database that it reads.
-FINAL_SOURCE ?= 6_route
+# Threshold-voltage swaps on the routed database with extracted
+# parasitics (flow/eco.tcl). The swaps change no wire, so the final stage
+# takes the ECO database; FINAL_SOURCE = 6_route skips it. The extraction
+# runs in a session of its own, since it drops the router's patches from
+# the database that it reads.
+FINAL_SOURCE ?= 6_eco
 
 $(LEVEL_DIR)/6_route.spef: $(LEVEL_DIR)/6_route.odb
 	$(call run_stage,env EXTRACT_STAGE=6_route $(OPENROAD) -no_init -exit flow/extract.tcl,6_extract)

@@ -60,10 +60,9 @@ proc write_sources {path title points} {
 
 # Flip-chip bumps stand in a 40 um array centred on the die, as many as
 # keep each pad at least 4 um inside the die's edge, VDD and VSS
-# alternating in a checkerboard. A bump's 16 um pad
-# lies on every M9 strap of its rail whose width falls wholly under the
-# pad (one or two at the mesh's 10 um pitch), and meets each such strap at
-# three points 6 um apart.
+# alternating in a checkerboard. A bump's 16 um pad lies on every M9
+# strap of its rail whose width falls wholly under the pad, and meets
+# each such strap at three points 6 um apart.
 set bump_pitch 40.0
 set bump_pad 16.0
 set bump_pad_points {-6.0 0.0 6.0}
@@ -81,6 +80,19 @@ proc bump_axis {lo hi pitch pad} {
   return [list $count $first]
 }
 lassign [bump_axis $die_x0 $die_x1 $bump_pitch $bump_pad] bump_columns bump_x0
+# Each bump column stands on a VSS M9 strap, so that a pad covers the two
+# VDD straps beside it and that one VSS strap: at the mesh's 10 um pitch
+# no column lets a pad cover two straps of both rails. VDD, which dropped
+# the more in sign-off run 2, takes the two.
+set vss_m9 [strap_centres VSS M9 x]
+if {[llength $vss_m9] == 0} {
+  error "no M9 straps on VSS"
+}
+set vss0 [lindex $vss_m9 0]
+set bump_x0 [expr {$vss0 + round(($bump_x0 - $vss0) / $top_m9_pitch) * $top_m9_pitch}]
+if {abs(fmod($bump_pitch, $top_m9_pitch)) > 1e-6} {
+  error "the bump pitch is not a whole number of strap pitches"
+}
 lassign [bump_axis $die_y0 $die_y1 $bump_pitch $bump_pad] bump_rows bump_y0
 set top_points {}
 foreach {net_name phase} {VDD 0 VSS 1} {
