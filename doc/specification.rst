@@ -516,9 +516,15 @@ Core                               130.39 x 179.28 um
 Die                                132.55 x 181.44 um
 =================================  ==============
 
-The present outline of 139.97 by 181.44 um is kept until the next full
-rebuild, which takes the outline above (snapped to the placement grid)
-and places the top on it.
+The rebuild of this round kept the sizing rule of the first table: the
+lane RTL's assertion guard changed the synthesized netlist, whose cell
+area of 5,243.2 um2 gives a core of 137.92 by 179.28 um and a die of
+140.08 by 181.44 um, and the top die grew to 432.11 by 389.34 um with it.
+The 54% outline was tried before the rebuild on a working branch that was
+not kept: at 54.6% its global route missed setup by 47.1 ps, on the
+fan-out of the inverse-transform flag across the FFT (a chain of four BUFx12f)
+and 38 ps of clock skew, so it waits for a change that splits that
+fan-out.
 
 The port edge is the east edge in the R0 orientation, 181.44 um long, with
 the clock port at its middle and the port groups symmetric about it.
@@ -530,7 +536,7 @@ lie at the west edge. The lane routes on M1 to M5, and its power pins are
 7.2 Top
 -------
 
-The top is 431.89 by 389.34 um. A vertical spine runs through its middle
+The top is 432.11 by 389.34 um. A vertical spine runs through its middle
 with two lanes on each side, placed R0 (southwest), MX (northwest), MY
 (southeast) and R180 (northeast), so that the four port groups lie
 symmetrically about the die centre. The lanes are 9.72 um apart north to
@@ -622,17 +628,19 @@ clock buffer, as the top's tree drives it.
 
 Power enters the top through flip-chip bumps on M9. The bumps stand in a
 40 um array centred on the die, with VDD and VSS alternating in a
-checkerboard: 11 columns by 10 rows on the 431.89 by 389.34 um die, 55
+checkerboard: 11 columns by 10 rows on the 432.11 by 389.34 um die, 55
 bumps a rail. The M8 and M9 straps are 1.6 um wide at a pitch of 10 um,
-VDD and VSS alternating every 5 um, so that each bump's 16 um pad lies on
-one or two straps of its rail. The pad is modelled as three feed points
-6 um apart on each such strap, and the sign-off drop analysis of the top
-is fed at exactly these points. Sign-off run 2 used a 40 um strap pitch
+VDD and VSS alternating every 5 um. Each bump column stands on a VSS M9
+strap, so that a VDD pad covers the two VDD straps beside it and a VSS pad
+the one VSS strap under it; at this pitch no column gives both rails two.
+The pad is modelled as three feed points 6 um apart on each strap that it
+covers, and the sign-off drop analysis of the top is fed at exactly these
+points (330 on VDD, 165 on VSS). Sign-off run 2 used a 40 um strap pitch
 with one strap under each pad, and the top's own cells then dropped up to
 69 mV: a single 1.6 um M9 strap carried each bump's current 40 um either
 way. The lane's analysis is fed where the top's M6 straps cross its M5
-power pins (Section 7.3): 442 points a rail. Both lists are generated
-from the top's power grid by the flow.
+power pins (Section 7.3): 442 points a rail. Both lists are generated from
+the top's power grid by the flow.
 
 7.8 Hold at the SRAM inputs
 ---------------------------
