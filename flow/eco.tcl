@@ -13,7 +13,10 @@
 source flow/common.tcl
 source flow/clock.tcl
 
-load_checkpoint_corners 6_route
+# The stage reads the repaired database of flow/fix.tcl where make gives
+# it, else the routed one, with that stage's extraction.
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_route"}]
+load_checkpoint_corners $eco_source
 set ::clock_tree_built 1
 read_constraints
 set_dont_use $dont_use_layout
@@ -21,7 +24,7 @@ set_dont_use $dont_use_layout
 # The routed stage's parasitics come from a session of their own
 # (flow/extract.tcl): extraction drops the router's patches. ECO_SPEF =
 # estimate gives placement estimates, for trial runs on earlier stages.
-set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/6_route.spef"}]
+set spef [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "$build_dir/$eco_source.spef"}]
 
 # replace_cell drops the parasitics of the nets on a swapped cell, which
 # then read as bare pin loads until annotated again (seen on a trial: one
@@ -187,7 +190,7 @@ proc undo_on_paths {undo paths} {
   return [expr {[llength $back] / 2}]
 }
 
-set text "Threshold-voltage swap ECO on 6_route, parasitics from $spef\n\n"
+set text "Threshold-voltage swap ECO on $eco_source, parasitics from $spef\n\n"
 append text "[slack_line Before]\n"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_electrical_before.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \

@@ -43,7 +43,7 @@ define run_stage
 	exit $$status
 endef
 
-.PHONY: synth floorplan pdn place cts grt route eco final gds views sources check-floorplan check-floorplan-fault flow-clean
+.PHONY: synth floorplan pdn place cts grt route fix eco final gds views sources check-floorplan check-floorplan-fault flow-clean
 
 synth:     $(LEVEL_DIR)/synth.v
 floorplan: $(LEVEL_DIR)/2_floorplan.odb
@@ -52,6 +52,7 @@ place:     $(LEVEL_DIR)/4_place.odb
 cts:       $(LEVEL_DIR)/5_cts.odb
 grt:       $(LEVEL_DIR)/6_grt.odb
 route:     $(LEVEL_DIR)/6_route.odb
+fix:       $(LEVEL_DIR)/6_fix.odb
 eco:       $(LEVEL_DIR)/6_eco.odb
 final:     $(LEVEL_DIR)/final.odb
 gds:       $(LEVEL_DIR)/final.gds
@@ -71,6 +72,7 @@ SOURCES_place     := flow/place.tcl flow/scan.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_cts       := flow/cts.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_grt       := flow/grt.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_route     := flow/route.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
+SOURCES_fix       := flow/fix.tcl flow/extract.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_eco       := flow/eco.tcl flow/extract.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_final     := flow/final.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_views     := flow/views.tcl $(FLOW_COMMON) constraints/acq_lane.func.sdc
@@ -115,18 +117,25 @@ $(LEVEL_DIR)/6_grt.odb: $(LEVEL_DIR)/5_cts.odb $(STAMP_DIR)/grt.sum
 $(LEVEL_DIR)/6_route.odb: $(LEVEL_DIR)/6_grt.odb $(STAMP_DIR)/route.sum
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/route.tcl,6_route)
 
-# Threshold-voltage swaps on the routed database with extracted
-# parasitics (flow/eco.tcl). The swaps change no wire, so the final stage
-# takes the ECO database; FINAL_SOURCE = 6_route skips it. The extraction
-# runs in a session of its own, since it drops the router's patches from
-# the database that it reads.
+# Repair on the routed database with extracted parasitics, in two
+# stages: buffers and sizing with new wires on the changed nets
+# (flow/fix.tcl), then threshold-voltage swaps that change no wire
+# (flow/eco.tcl). Each extraction runs in a session of its own, since it
+# drops the router's patches from the database that it reads. The final
+# stage takes the ECO database; FINAL_SOURCE = 6_route skips both.
 FINAL_SOURCE ?= 6_eco
 
 $(LEVEL_DIR)/6_route.spef: $(LEVEL_DIR)/6_route.odb
 	$(call run_stage,env EXTRACT_STAGE=6_route $(OPENROAD) -no_init -exit flow/extract.tcl,6_extract)
 
-$(LEVEL_DIR)/6_eco.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_route.spef $(STAMP_DIR)/eco.sum
-	$(call run_stage,$(OPENROAD) -no_init -exit flow/eco.tcl,6_eco)
+$(LEVEL_DIR)/6_fix.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_route.spef $(STAMP_DIR)/fix.sum
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/fix.tcl,6_fix)
+
+$(LEVEL_DIR)/6_fix.spef: $(LEVEL_DIR)/6_fix.odb
+	$(call run_stage,env EXTRACT_STAGE=6_fix $(OPENROAD) -no_init -exit flow/extract.tcl,6_fix_extract)
+
+$(LEVEL_DIR)/6_eco.odb: $(LEVEL_DIR)/6_fix.odb $(LEVEL_DIR)/6_fix.spef $(STAMP_DIR)/eco.sum
+	$(call run_stage,env ECO_SOURCE=6_fix $(OPENROAD) -no_init -exit flow/eco.tcl,6_eco)
 
 $(LEVEL_DIR)/final.odb: $(LEVEL_DIR)/$(FINAL_SOURCE).odb $(STAMP_DIR)/final.sum
 	$(call run_stage,env FINAL_SOURCE=$(FINAL_SOURCE) $(OPENROAD) -no_init -exit flow/final.tcl,7_final)
@@ -178,12 +187,23 @@ LANE_VIEWS      := $(LANE_DIR)/views/acq_lane.lef \
                    $(LANE_DIR)/views/acq_lane_fast.lib \
                    $(LANE_DIR)/views/acq_lane_slow.latency
 VIEW_RUN         = env LEVEL=acq_lane LANE_VIEW_STAGE=$(LANE_VIEW_STAGE) VIEW_CORNER=$(1) \
-                   $(OPENROAD) -no_init -exit flow/views.tcl
+                   VIEW_DIR=$(LANE_DIR)/views.new $(OPENROAD) -no_init -exit flow/views.tcl
 
 views: $(LANE_VIEWS)
 
+# The views are written beside the kept ones, and a file replaces its
+# kept copy only where its content differs, so that a lane change that
+# leaves the abstract and the models as they were does not rebuild the
+# top. The views then run again at each make, which takes a minute.
 $(LANE_VIEWS) &: $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_DIR)/stamps/views.sum
+	@rm -rf $(LANE_DIR)/views.new
 	$(call run_stage,( $(call VIEW_RUN,SS) && $(call VIEW_RUN,TT) && $(call VIEW_RUN,FF) ),views)
+	@mkdir -p $(LANE_DIR)/views
+	@for f in $(LANE_DIR)/views.new/*; do \
+	  t=$(LANE_DIR)/views/$$(basename $$f); \
+	  if cmp -s $$f $$t; then echo "view unchanged: $$t"; else cp $$f $$t; echo "view written: $$t"; fi; \
+	done
+	@rm -rf $(LANE_DIR)/views.new
 
 ifneq ($(LEVEL),acq_lane)
 $(LANE_DIR)/$(LANE_VIEW_STAGE).odb $(LANE_DIR)/final.gds: FORCE

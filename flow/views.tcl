@@ -9,7 +9,8 @@ source flow/common.tcl
 # slow clock to output.
 set corner $::env(VIEW_CORNER)
 set corner_name [dict get {SS slow TT typical FF fast} $corner]
-set view_dir $build_dir/views
+# VIEW_DIR lets make write the views beside the kept ones and compare
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$build_dir/views"}]
 file mkdir $view_dir
 
 read_libraries $corner
