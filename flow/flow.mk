@@ -95,9 +95,22 @@ $(LANE_DIR)/stamps/views.sum: FORCE
 .PHONY: FORCE
 FORCE:
 
+# Synthesis writes beside the kept netlist, which is replaced only where
+# its content differs, so that an RTL change that leaves the netlist as
+# it was (a comment, or a simulation-only check whose lines keep their
+# places) does not rebuild the layout.
+SYNTH_NEW := $(BUILD_DIR)/synth.new
+
 $(LEVEL_DIR)/synth.v: $(STAMP_DIR)/synth.sum
-	@mkdir -p $(LEVEL_DIR)
-	$(call run_stage,$(YOSYS) -c flow/synth.tcl,1_synth)
+	@mkdir -p $(LEVEL_DIR)/reports
+	@rm -rf $(SYNTH_NEW)/$(LEVEL)
+	$(call run_stage,env BUILD_DIR=$(SYNTH_NEW) $(YOSYS) -c flow/synth.tcl,1_synth)
+	@cp $(SYNTH_NEW)/$(LEVEL)/reports/* $(LEVEL_DIR)/reports/
+	@for f in synth_equiv.v synth.v; do \
+	  if cmp -s $(SYNTH_NEW)/$(LEVEL)/$$f $(LEVEL_DIR)/$$f; then echo "netlist unchanged: $$f"; \
+	  else cp $(SYNTH_NEW)/$(LEVEL)/$$f $(LEVEL_DIR)/$$f; echo "netlist written: $$f"; fi; \
+	done
+	@rm -rf $(SYNTH_NEW)/$(LEVEL)
 
 $(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/synth.v $(STAMP_DIR)/floorplan.sum $(LEVEL_VIEW)
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/floorplan.tcl,2_floorplan)

@@ -39,6 +39,11 @@ dunker_acq_grt_r3      dunker_acq  170691d   global rt   -62.5 ps   -1.84   +20.
 dunker_acq_cts_r5      dunker_acq  9c8442b   clock tree  +40.8 ps   0.0     +15.7 ps   -         4,320.4 um2
 dunker_acq_grt_r4      dunker_acq  9c8442b   global rt   +17.7 ps   0.0     +20.0 ps   0         4,362.6 um2
 dunker_acq_route_r4    dunker_acq  9c8442b   routed      +42.2 ps   0.0     -2.4 ps    0 DRC     -
+acq_lane_place_r4      acq_lane    e930062   placement  -13.4 ps   -0.05   +1.8 ps    0         6,011.6 um2
+acq_lane_cts_r3        acq_lane    e930062   clock tree  +11.4 ps   0.0     +13.2 ps   -         6,415.7 um2
+acq_lane_grt_r2        acq_lane    e930062   global rt   -29.2 ps   -0.12   +8.2 ps    0         6,469.8 um2
+acq_lane_route_r4      acq_lane    e930062   routed      -8.0 ps    -0.01   +8.1 ps    0 DRC     -
+acq_lane_fix_r1        acq_lane    dae7f9f   repaired    +4.4 ps    0.0     +11.0 ps   0 DRC     -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -68,6 +73,12 @@ routes 2 to 4 are the attempts A to C of ``dunker_acq_route_r4.rst``;
 attempts A and B were stopped in detailed routing. The routed figures of
 run 4 are from the flow's final stage on the routed database, without
 the ECO stage.
+
+The lane's runs at e930062 and dae7f9f are the rebuild of this round
+from an empty build folder, recorded in ``acq_lane_route_r4.rst``; its
+repaired figures are from the final stage after the repair stages
+(hold at the final stage's extraction), the routed ones from the repair
+stage's reading of the routed lane.
 
 The records are ``acq_lane_place_r1.rst`` to ``acq_lane_place_r3.rst``,
 ``dunker_acq_place_r2.rst`` (runs 1 and 2 of the top),

@@ -45,11 +45,11 @@ module spectrum_store (
 
 `ifndef SYNTHESIS
   // Checks start at the first reset, since the state before it is random
-  logic reset_seen = 1'b0;
-
+  logic reset_seen = 1'b0; logic [2:0] reset_low = 3'd0;
+  // Seen after four low edges: the synchronizer's plain stages start random
   always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
+    reset_low <= rst_n ? 3'd0 : (reset_low == 3'd7 ? reset_low : reset_low + 3'd1);
+    if (!rst_n && reset_low >= 3'd3) reset_seen <= 1'b1;
   end
 
   always @(posedge clk) begin
