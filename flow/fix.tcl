@@ -121,8 +121,44 @@ append text "Cells new, resized or moved: $changed, removed: $removed, nets rout
 puts $text
 
 global_route -end_incremental
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $report_dir/6_fix_drc.rpt -droute_end_iter 64 -verbose 1
+
+# The router can stop on a pin of an untouched net that has lost its
+# access point beside a new cell (DRT-1231). That net loses its wires
+# too and the router runs again, up to five times.
+proc pin_net {pin_name} {
+  if {![regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name]} {
+    return "NULL"
+  }
+  set inst [[block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [[block] findInst [string map {\\[ [ \\] ]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return "NULL"
+  }
+  set iterm [$inst findITerm $term_name]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+set attempts 0
+while {[dict size $touched] > 0} {
+  incr attempts
+  if {![catch {detailed_route -output_drc $report_dir/6_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    break
+  }
+  if {$attempts >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set net [pin_net $pin_name]
+  if {$net eq "NULL"} {
+    error "DRT-1231 on $pin_name, whose net is not found: $message"
+  }
+  append text "Router stopped on $pin_name (DRT-1231): net [$net getName] routed again too\n"
+  puts "Router stopped on $pin_name (DRT-1231): net [$net getName] routed again too"
+  dict set touched [$net getName] $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 filler_placement [concat $fill_masters [string map {_L _SL} $fill_masters]]
