@@ -13,6 +13,14 @@ passed=0
 failed=0
 failed_names=()
 jobs=${SIGNOFF_JOBS:-8}
+# SIGNOFF_RECORD lists the levels whose run renews runs/signoff.csv
+# (signoff's --record), for a level expected to run clean.
+record=" ${SIGNOFF_RECORD:-} "
+record_flag() {
+  case "$record" in
+    *" $1 "*) echo "--record" ;;
+  esac
+}
 
 # Every step runs even if an earlier one failed, so that one run lists
 # every miss. A level's sign-off that cannot start because its layout is
@@ -36,11 +44,11 @@ step() {
 # Lane
 step lane_gds        make gds LEVEL=acq_lane
 step lane_views      make views
-step lane_signoff    signoff run signoff/acq_lane.toml -j "$jobs"
+step lane_signoff    signoff run signoff/acq_lane.toml -j "$jobs" $(record_flag acq_lane)
 
 # Top
 step top_gds         make gds LEVEL=dunker_acq
-step top_signoff     signoff run signoff/dunker_acq.toml -j "$jobs"
+step top_signoff     signoff run signoff/dunker_acq.toml -j "$jobs" $(record_flag dunker_acq)
 
 # Project's own checks
 step scan_lane       make scan-shift LEVEL=acq_lane
