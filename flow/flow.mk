@@ -111,6 +111,9 @@ $(LEVEL_DIR)/synth.v: $(STAMP_DIR)/synth.sum
 	  else cp $(SYNTH_NEW)/$(LEVEL)/$$f $(LEVEL_DIR)/$$f; echo "netlist written: $$f"; fi; \
 	done
 	@rm -rf $(SYNTH_NEW)/$(LEVEL)
+	@# A kept netlist is current for the new sources: the stamp takes its
+	@# date, so that synthesis does not run again at the next make.
+	@if [ $(STAMP_DIR)/synth.sum -nt $@ ]; then touch -r $@ $(STAMP_DIR)/synth.sum; fi
 
 $(LEVEL_DIR)/2_floorplan.odb: $(LEVEL_DIR)/synth.v $(STAMP_DIR)/floorplan.sum $(LEVEL_VIEW)
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/floorplan.tcl,2_floorplan)
