@@ -44,6 +44,10 @@ acq_lane_cts_r3        acq_lane    e930062   clock tree  +11.4 ps   0.0     +13.
 acq_lane_grt_r2        acq_lane    e930062   global rt   -29.2 ps   -0.12   +8.2 ps    0         6,469.8 um2
 acq_lane_route_r4      acq_lane    e930062   routed      -8.0 ps    -0.01   +8.1 ps    0 DRC     -
 acq_lane_fix_r1        acq_lane    dae7f9f   repaired    +4.4 ps    0.0     +11.0 ps   0 DRC     -
+dunker_acq_place_r6    dunker_acq  dae7f9f   placement  -22.7 ps   -0.04   +21.8 ps   0         3,685.3 um2
+dunker_acq_cts_r6      dunker_acq  dae7f9f   clock tree  +49.9 ps   0.0     +10.1 ps   -         4,302.6 um2
+dunker_acq_grt_r5      dunker_acq  dae7f9f   global rt   +42.2 ps   0.0     +14.0 ps   0         4,342.7 um2
+dunker_acq_route_r5    dunker_acq  5a3b053   routed      +75.4 ps   0.0     -0.3 ps    0 DRC     -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -79,6 +83,11 @@ from an empty build folder, recorded in ``acq_lane_route_r4.rst``; its
 repaired figures are from the final stage after the repair stages
 (hold at the final stage's extraction), the routed ones from the repair
 stage's reading of the routed lane.
+
+The top's runs at dae7f9f are its second pass of this round, on the
+repaired lane's views, recorded in ``dunker_acq_route_r5.rst``; its
+routed figures are from the final stage after the swaps stage of
+5a3b053.
 
 The records are ``acq_lane_place_r1.rst`` to ``acq_lane_place_r3.rst``,
 ``dunker_acq_place_r2.rst`` (runs 1 and 2 of the top),
