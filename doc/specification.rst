@@ -678,6 +678,12 @@ c1b2ee9   Assertions of the lane wait for the first reset (simulation
           trial, against 47,021), so the lane was built again.
 e930062   Comment in the reset synchronizer: two cycles of internal reset
           at the least, as Section 6.3 states (no code line moves).
+3510d4c   Assertions start after four low reset edges (simulation only;
+          the lane's gate-level runs with random start states stopped at
+          2 ns on the top's lane-lockstep check, since the synchronizer's
+          plain stages start random and let the reset glitch high before
+          it settles). Lines keep their places, and both synthesized
+          netlists are byte-identical.
 ========  ==============================================================
 
 At the freeze the lane met the cycle after routing. The top's 39-bit peak

@@ -7,6 +7,7 @@
 import argparse
 import concurrent.futures
 import functools
+import csv
 import json
 import os
 import re
@@ -316,6 +317,68 @@ def ir(arguments):
 
 
 # ----------------------------------------------------------------------
+# Static IR drop of the top's own cells
+# ----------------------------------------------------------------------
+
+# The sign-off drop analysis of the top draws each hardened lane's whole
+# current at one node of the top's grid, and its worst node is a lane's.
+# This check stands in for the top's share: it reads the same run's node
+# voltages, leaves out the nodes of the named block instances, and judges
+# the top's own cells against the top's 1.7% and, added to the lane's own
+# figure, against the 2.5% a rail.
+IR_TOP_SHARE_PCT = 1.7
+
+
+def ir_cells(arguments):
+    name, limit = "ir-cells", f"top<={IR_TOP_SHARE_PCT:g}%,sum<={IR_DROP_MAX_PCT:g}%"
+    try:
+        with open(arguments.lane_report) as stream:
+            lane = json.load(stream)
+    except (OSError, ValueError) as error:
+        return not_run(name, f"acq_lane: {error}", limit)
+    lane_drop = lane.get("figures", {}).get("ir_drop_pct") if lane.get("top") == "acq_lane" else None
+    if not isinstance(lane_drop, (int, float)) or isinstance(lane_drop, bool):
+        return not_run(name, f"{arguments.lane_report} has no acq_lane figure ir_drop_pct", limit)
+    blocks = [b for b in (arguments.blocks or "").split(",") if b]
+    if not blocks:
+        return not_run(name, "no block instances named", limit)
+    supply = arguments.supply
+    worst = {}
+    for net in ("VDD", "VSS"):
+        path = Path(arguments.ir_dir) / f"{net}.voltage.csv"
+        try:
+            with open(path, newline="") as stream:
+                rows = list(csv.DictReader(stream))
+        except OSError as error:
+            return not_run(name, f"{net}: {error}", limit)
+        cells, blocked = 0, 0
+        best = None
+        for row in rows:
+            try:
+                instance, volts = row["Instance"], float(row["Voltage"])
+            except (KeyError, TypeError, ValueError):
+                return not_run(name, f"{path}: unread row {row}", limit)
+            if instance in blocks:
+                blocked += 1
+                continue
+            drop = (supply - volts) if net == "VDD" else volts
+            cells += 1
+            if best is None or drop > best[0]:
+                best = (drop, instance, row.get("X location"), row.get("Y location"))
+        if cells == 0 or blocked == 0:
+            return not_run(name, f"{path}: {cells} cell nodes, {blocked} block nodes", limit)
+        pct = 100.0 * best[0] / supply
+        worst[net] = pct
+        print(f"dunker_acq {net}: worst own-cell drop {best[0] * 1000:.1f} mV ({pct:.3f}%) at {best[1]} "
+              f"({best[2]}, {best[3]}); {cells} cell nodes, {blocked} block nodes left out")
+    top = max(worst.values())
+    total = top + float(lane_drop)
+    print(f"acq_lane: worst static drop {lane_drop:.3f}% ({arguments.lane_report})")
+    return verdict(name, top <= IR_TOP_SHARE_PCT and total <= IR_DROP_MAX_PCT,
+                   f"top={top:.3f}%,sum={total:.3f}%", limit)
+
+
+# ----------------------------------------------------------------------
 # Capacitance what-if
 # ----------------------------------------------------------------------
 
@@ -359,15 +422,19 @@ def cap_whatif(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["flat-timing", "clocks", "shares", "ir", "cap-whatif"])
+    parser.add_argument("check", choices=["flat-timing", "clocks", "shares", "ir", "ir-cells", "cap-whatif"])
     parser.add_argument("--out", default="build/checks/run")
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--lane-odb")
     parser.add_argument("--top-odb")
     parser.add_argument("--lane-report")
     parser.add_argument("--top-report")
+    parser.add_argument("--ir-dir", help="the top's sign-off ir folder, with NET.voltage.csv")
+    parser.add_argument("--blocks", help="instances of hardened blocks, comma-separated")
+    parser.add_argument("--supply", type=float, default=0.7)
     arguments = parser.parse_args()
-    handlers = {"flat-timing": flat_timing, "clocks": clocks, "shares": shares, "ir": ir, "cap-whatif": cap_whatif}
+    handlers = {"flat-timing": flat_timing, "clocks": clocks, "shares": shares, "ir": ir, "ir-cells": ir_cells,
+                "cap-whatif": cap_whatif}
     sys.exit(handlers[arguments.check](arguments))
 
 

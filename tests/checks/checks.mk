@@ -72,11 +72,11 @@ export CHECK_LANE_NETLIST CHECK_TOP_NETLIST CHECK_LANE_SPEF_slow CHECK_LANE_SPEF
        CHECK_SDC_shift CHECK_SDC_acq_lane CHECK_SDC_dunker_acq CHECK_LANE_LIB_slow \
        CHECK_LANE_LIB_fast CHECK_CAP_SCALE CHECK_LIBERTY_DIR CHECK_RAISED_RULES
 
-.PHONY: checks check-flat-timing check-clocks check-shares check-ir check-cap-whatif \
+.PHONY: checks check-flat-timing check-clocks check-shares check-ir check-ir-cells check-cap-whatif \
         checks-faults check-flat-timing-fault check-clocks-fault check-shares-fault \
-        check-ir-fault check-cap-whatif-fault
+        check-ir-fault check-ir-cells-fault check-cap-whatif-fault
 
-checks: check-flat-timing check-clocks check-shares check-ir check-cap-whatif
+checks: check-flat-timing check-clocks check-shares check-ir check-ir-cells check-cap-whatif
 
 # ----------------------------------------------------------------------
 # Run-time copies of kit files
@@ -121,6 +121,15 @@ check-shares:
 check-ir:
 	$(CHECKS_RUN) ir --lane-report $(CHECK_LANE_REPORT) --top-report $(CHECK_TOP_REPORT)
 
+# Stands in for the top's share while the sign-off analysis draws each
+# lane's current at one node: the top's own cells in the same run.
+CHECK_TOP_IR_DIR ?= $(dir $(CHECK_TOP_REPORT))ir
+CHECK_BLOCKS     ?= u_lane0,u_lane1,u_lane2,u_lane3
+
+check-ir-cells:
+	$(CHECKS_RUN) ir-cells --lane-report $(CHECK_LANE_REPORT) --ir-dir $(CHECK_TOP_IR_DIR) \
+	  --blocks $(CHECK_BLOCKS)
+
 check-cap-whatif: $(CHECK_SEQ_LIBS) $(CHECK_RAISED_RULES)
 	$(CHECKS_RUN) cap-whatif --out $(CHECKS_DIR)/cap_whatif --threads $(CHECKS_THREADS) \
 	  --lane-odb $(CHECK_LANE_ODB) --top-odb $(CHECK_TOP_ODB)
@@ -143,7 +152,8 @@ define expect_failure
 	echo "FAULT $(2) caught"
 endef
 
-checks-faults: check-flat-timing-fault check-clocks-fault check-shares-fault check-ir-fault check-cap-whatif-fault
+checks-faults: check-flat-timing-fault check-clocks-fault check-shares-fault check-ir-fault check-ir-cells-fault \
+               check-cap-whatif-fault
 
 # The lane's cmd_valid input net at 2,000 times its capacitance, in every
 # lane: the slack must fall below -200 ps.
@@ -194,6 +204,28 @@ check-ir-fault:
 	  --top-report $(IR_CASES)/top_missing.json,ir-missing,^CHECK ir FAIL no-figure)
 	$(call expect_failure,$(CHECKS_RUN) ir --lane-report $(IR_CASES)/absent.json \
 	  --top-report $(IR_CASES)/top_within.json,ir-absent,^CHECK ir FAIL no-figure)
+
+# Handmade node voltages: a top within its share must pass; one cell
+# 14 mV down (2.0%), a folder without the files, and a block name that
+# matches no node must fail.
+IR_CELL_CASES := $(FAULT_DIR)/ir_cells
+ir_nodes = mkdir -p $(IR_CELL_CASES)/$(1) && for n in VDD VSS; do \
+  printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nu_lane0,%s,M5,74.4,103.6,%s\n_1_,%s,M1,10.0,10.0,%s\n_2_,%s,M1,20.0,20.0,%s\n' \
+    $$n $$( [ $$n = VDD ] && echo 0.66 || echo 0.04 ) $$n $$( [ $$n = VDD ] && echo 0.695 || echo 0.005 ) \
+    $$n $$( [ $$n = VDD ] && echo $(2) || echo $(3) ) > $(IR_CELL_CASES)/$(1)/$$n.voltage.csv; done
+
+check-ir-cells-fault:
+	@mkdir -p $(IR_CASES) $(IR_CELL_CASES)
+	$(call ir_report,acq_lane,"ir_drop_pct": 0.7,lane_cells)
+	$(call ir_nodes,within,0.690,0.010)
+	$(call ir_nodes,over,0.686,0.010)
+	$(CHECKS_RUN) ir-cells --lane-report $(IR_CASES)/lane_cells.json --ir-dir $(IR_CELL_CASES)/within --blocks u_lane0
+	$(call expect_failure,$(CHECKS_RUN) ir-cells --lane-report $(IR_CASES)/lane_cells.json \
+	  --ir-dir $(IR_CELL_CASES)/over --blocks u_lane0,ir-cells-over,^CHECK ir-cells FAIL top=2.000)
+	$(call expect_failure,$(CHECKS_RUN) ir-cells --lane-report $(IR_CASES)/lane_cells.json \
+	  --ir-dir $(IR_CELL_CASES)/absent --blocks u_lane0,ir-cells-absent,^CHECK ir-cells FAIL no-figure)
+	$(call expect_failure,$(CHECKS_RUN) ir-cells --lane-report $(IR_CASES)/lane_cells.json \
+	  --ir-dir $(IR_CELL_CASES)/within --blocks u_lane9,ir-cells-no-block,^CHECK ir-cells FAIL no-figure)
 
 # The M2 to M5 capacitance tripled in place of the 10% rise
 check-cap-whatif-fault: $(CHECK_SEQ_LIBS) $(CHECKS_DIR)/rules/raised_3.0.rules
