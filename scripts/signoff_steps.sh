@@ -7,6 +7,13 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The outer make exports the checks' input paths at their default (the
+# placement set); the steps name their own set, so the inherited paths
+# are cleared.
+for name in $(compgen -e | grep -E '^CHECKS?_'); do
+  unset "$name"
+done
+
 log_dir=build/signoff_steps
 mkdir -p "$log_dir"
 passed=0
@@ -60,6 +67,7 @@ step flat_timing     make check-flat-timing CHECKS_INPUTS=signoff
 step clocks          make check-clocks CHECKS_INPUTS=signoff
 step shares          make check-shares CHECKS_INPUTS=final
 step ir              make check-ir CHECKS_INPUTS=signoff
+step ir_cells        make check-ir-cells CHECKS_INPUTS=signoff
 step cap_whatif      make check-cap-whatif CHECKS_INPUTS=final
 step checks_faults   make checks-faults
 
