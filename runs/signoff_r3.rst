@@ -102,4 +102,32 @@ step asks for ``CHECKS_INPUTS=signoff``. ``scripts/signoff_steps.sh``
 now clears them before its steps. The two checks were run again by hand
 on the sign-off outputs:
 
-@@FLATCLOCKS@@
+.. code-block:: text
+
+   mode   corner  setup wns    setup tns   fail   hold wns     hold tns   fail
+   func   slow          4.4          0.0      0       21.2          0.0      0
+   func   fast        312.0          0.0      0       -0.3         -0.3      1
+   shift  slow       5922.0          0.0      0       21.2          0.0      0
+   shift  fast       6096.4          0.0      0       -0.3         -0.3      1
+   CHECK flat-timing FAIL worst_slack=-0.3ps >=0ps
+   CHECK clocks FAIL slow:insertion=526.0ps,skew=112.2ps,port=306.1ps,inside=201.7ps;fast:insertion=383.8ps,skew=102.9ps,port=225.3ps,inside=148.5ps
+
+Flat timing finds the one hold miss that the top's run reports, and
+nothing inside the lane beyond the lane's own +4.4 ps. The flat skew is
+over its 100 ps at both corners, as in sign-off run 2 (120.8 ps).
+
+The other checks
+================
+
+.. code-block:: text
+
+   CHECK shares FAIL acq_lane_slvt=13.5%,dunker_acq_slvt=14.4%,lane_utilization=51.7% slvt<=35%,lane_utilization=52..56%
+   CHECK ir FAIL sum=5.602% <=2.5%
+   CHECK ir-cells PASS top=1.547%,sum=2.041% top<=1.7%,sum<=2.5%
+   CHECK cap-whatif FAIL worst_raised_slack=-13.3ps >=0ps
+
+``ir-cells`` was run by hand after the steps; ``make signoff`` runs it
+from this commit on. The capacitance what-if reads the lane's setup
+from +5.6 to -13.3 ps and the top's from +104.5 to +83.7 ps with M2 to
+M5 capacitance 10% higher; it reads the top's base hold at -11.2 ps,
+against sign-off's -0.3 ps, which is not explained yet.
