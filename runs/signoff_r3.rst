@@ -10,7 +10,7 @@ Sign-off run 3
 ``make signoff`` (``scripts/signoff_steps.sh``, with
 ``SIGNOFF_RECORD=acq_lane``) ran on the levels rebuilt this round
 (``acq_lane_route_r4.rst``, ``dunker_acq_route_r5.rst``), from commit
-7d1a066 with the flow at 5a3b053 for the top's last stages. Its steps
+dad25c2, with the top's last stages from 5a3b053. Its steps
 and their outcomes:
 
 =============  =======  ==================================================

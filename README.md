@@ -32,7 +32,7 @@ of the top, and the project's own checks. The lane's placement to
 routing are from commit e930062 and its repair, swaps and final stages
 from f31b6bd; the top's placement to routing are from dae7f9f and its
 swaps and final stages from 5a3b053. The sign-off runs and checks quoted
-below are those of `make signoff` started at commit 7d1a066 on those
+below are those of `make signoff` started at commit dad25c2 on those
 layouts (sign-off run 3), with the lane's second full run after its
 figures were recorded, and the flat-timing, clock and ir-cells checks
 run by hand at commit 7aa285a after `make signoff` could not run the
