@@ -82,6 +82,13 @@ on its stale row, which is gone too. What remains:
   top's own cells.
 - ``record``: no recorded figures for the top.
 
+A full run of the top at commit b59317f, with those rows gone, read:
+
+.. code-block:: text
+
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF OPEN dunker_acq (not signed off): 25 passed; open: routing, ir, slack, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
 The top's power is 206.2 mW (197.2 mW in macros, of which 166.3 mW are
 the four lanes), its mutants 86.7% and 100% in control.
 

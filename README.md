@@ -19,11 +19,13 @@ in `doc/interface.rst`, the review of the plan is in
 
 The design is **not signed off**. The lane `acq_lane` is **signed off**:
 its `signoff run` reads `SIGNOFF PASS acq_lane: 28 passed`. The top
-`dunker_acq` is not: its run reads `SIGNOFF FAIL` with five items left
-(hold -0.3 ps on one scan input, clock slew at 3 pins, 2 M1 spacing
-markers, the drop at the lanes' nodes, and no recorded figures), each in
-`signoff/pending`; its rows for gatesim, drc, electrical and levels were
-stale and are gone (`runs/signoff_r3.rst`).
+`dunker_acq` is not: a full run at commit b59317f, after the stale
+pending rows were removed, reads `SIGNOFF OPEN dunker_acq: 25 passed;
+open: routing, ir, slack, clocks, record`, with `levels` passing on the
+signed-off lane. The five open items (hold -0.3 ps on one scan input,
+clock slew at 3 pins, 2 M1 spacing markers, the drop at the lanes' single
+nodes, and no recorded figures) stand in `signoff/pending`
+(`runs/signoff_r3.rst`).
 
 Both levels were rebuilt this round from an empty build folder, and
 `make signoff` (`scripts/signoff_steps.sh`) ran on them: the lane to GDS
