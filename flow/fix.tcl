@@ -47,8 +47,122 @@ proc cell_states {} {
   return $states
 }
 
+# ----------------------------------------------------------------------
+# Clock sinks over the slew target
+# ----------------------------------------------------------------------
+
+# The tree builder can leave a branch buffer far from its loads where a
+# macro lies between them: at the top, three reference broadcast nets
+# reach registers 60 um away across a surface SRAM, at up to 138 ps
+# against sign-off's 60 ps. On such a net, each group of loads far from
+# the driver gets a buffer of its own at the group's centre.
+set clock_sink_slew_target 55.0
+set clock_far_load         30.0
+set clock_group_gap        25.0
+set clock_repair_buffer    BUFx12f_ASAP7_75t_SL
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+               [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc iterm_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_nets_over_target {} {
+  global clock_sink_slew_target
+  set nets [dict create]
+  foreach inst [[block] getInsts] {
+    if {[is_clock_buffer $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set slew [get_property [get_pins [iterm_pin_name $iterm]] slew_max]
+      if {$slew > $clock_sink_slew_target} {
+        dict set nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Far loads joined into groups by single linkage
+proc far_load_groups {net} {
+  global clock_far_load clock_group_gap
+  lassign [iterm_centre [net_driver $net]] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [iterm_centre $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $clock_far_load} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  set groups {}
+  while {[llength $far] > 0} {
+    set group [list [lindex $far 0]]
+    set far [lrange $far 1 end]
+    set grown 1
+    while {$grown} {
+      set grown 0
+      set rest {}
+      foreach load $far {
+        set near 0
+        foreach member $group {
+          if {abs([lindex $load 1] - [lindex $member 1]) + abs([lindex $load 2] - [lindex $member 2]) <= $clock_group_gap} {
+            set near 1
+            break
+          }
+        }
+        if {$near} {
+          lappend group $load
+          set grown 1
+        } else {
+          lappend rest $load
+        }
+      }
+      set far $rest
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
+proc repair_clock_slew {} {
+  global clock_repair_buffer
+  set added {}
+  foreach net [clock_nets_over_target] {
+    foreach group [far_load_groups $net] {
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach load $group {
+        lassign $load iterm x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins [iterm_pin_name $iterm]]
+      }
+      set count [llength $group]
+      insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell $clock_repair_buffer \
+        -location [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] \
+        -buffer_name clkfix -net_name clknet_fix
+      lappend added [format "on %s: %d loads, at (%.1f, %.1f)" [$net getName] $count \
+                       [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+    }
+  }
+  return $added
+}
+
 # Nothing to do: the database goes on unchanged.
-if {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
+if {[llength [clock_nets_over_target]] == 0 &&
+    [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 &&
     [sta::time_sta_ui [sta::worst_slack_cmd max]] >= 0 &&
     [sta::time_sta_ui [sta::worst_slack_cmd min]] >= 0} {
   append text "No miss: no repair\n"
@@ -66,6 +180,10 @@ remove_fillers
 set before [cell_states]
 
 global_route -start_incremental
+foreach line [repair_clock_slew] {
+  append text "Clock buffer $line\n"
+}
+
 # Slew and capacitance are repaired 10% inside their limits, so that the
 # reroute of the touched nets keeps them inside.
 repair_design -slew_margin 10 -cap_margin 10
@@ -106,6 +224,18 @@ dict for {name state} [cell_states] {
     }
   }
 }
+# Nets that sign-off's router check finds too close, which the router
+# did not report, are routed again with the rest: at the top, two M1
+# wires at (205.6, 20.6 um) beside cell _33633_.
+set reroute_nets [dict get {acq_lane {} dunker_acq {_15854_ net8345}} $level]
+foreach name $reroute_nets {
+  set net [[block] findNet $name]
+  if {$net eq "NULL"} {
+    error "net $name to be routed again is not in the database"
+  }
+  dict set touched $name $net
+}
+
 set removed 0
 dict for {name state} $before {
   if {[[block] findInst $name] eq "NULL"} {
@@ -140,25 +270,43 @@ proc pin_net {pin_name} {
   return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
 }
 
+# The router's messages are kept in a file of their own, since the
+# caught error holds only the message code.
+proc route_changed_nets {} {
+  global report_dir
+  detailed_route -output_drc $report_dir/6_fix_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 set attempts 0
 while {[dict size $touched] > 0} {
   incr attempts
-  if {![catch {detailed_route -output_drc $report_dir/6_fix_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  set route_log $report_dir/6_fix_route_$attempts.log
+  if {![catch {tee -file $route_log route_changed_nets} message]} {
     break
   }
-  if {$attempts >= 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
+  set file [open $route_log]
+  set pin_names [dict create]
+  foreach {line pin_name} [regexp -all -inline -line {Pin (\S+) does not have access point} [read $file]] {
+    dict set pin_names $pin_name 1
   }
-  set net [pin_net $pin_name]
-  if {$net eq "NULL"} {
-    error "DRT-1231 on $pin_name, whose net is not found: $message"
+  close $file
+  if {$attempts >= 5 || [dict size $pin_names] == 0} {
+    error "detailed routing stopped ($message), see $route_log"
   }
-  append text "Router stopped on $pin_name (DRT-1231): net [$net getName] routed again too\n"
-  puts "Router stopped on $pin_name (DRT-1231): net [$net getName] routed again too"
-  dict set touched [$net getName] $net
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  global_route -start_incremental
+  foreach pin_name [dict keys $pin_names] {
+    set net [pin_net $pin_name]
+    if {$net eq "NULL"} {
+      error "DRT-1231 on $pin_name, whose net is not found"
+    }
+    append text "Router stopped on $pin_name (DRT-1231): net [$net getName] routed again too\n"
+    puts "Router stopped on $pin_name (DRT-1231): net [$net getName] routed again too"
+    dict set touched [$net getName] $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+  global_route -end_incremental
 }
 
 filler_placement [concat $fill_masters [string map {_L _SL} $fill_masters]]

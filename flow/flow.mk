@@ -150,14 +150,7 @@ $(LEVEL_DIR)/6_fix.odb: $(LEVEL_DIR)/6_route.odb $(LEVEL_DIR)/6_route.spef $(STA
 $(LEVEL_DIR)/6_fix.spef: $(LEVEL_DIR)/6_fix.odb
 	$(call run_stage,env EXTRACT_STAGE=6_fix $(OPENROAD) -no_init -exit flow/extract.tcl,6_fix_extract)
 
-# At the top the repair stage's router stopped twice in its third pass on
-# a scan-enable pin beside a new cell (DRT-1231), after 22 minutes; until
-# that is mended, the top's swaps stage reads the routed database.
-ifeq ($(LEVEL),acq_lane)
 ECO_SOURCE := 6_fix
-else
-ECO_SOURCE := 6_route
-endif
 
 $(LEVEL_DIR)/6_eco.odb: $(LEVEL_DIR)/$(ECO_SOURCE).odb $(LEVEL_DIR)/$(ECO_SOURCE).spef $(STAMP_DIR)/eco.sum
 	$(call run_stage,env ECO_SOURCE=$(ECO_SOURCE) $(OPENROAD) -no_init -exit flow/eco.tcl,6_eco)
