@@ -179,6 +179,20 @@ if {[llength [clock_nets_over_target]] == 0 &&
 remove_fillers
 set before [cell_states]
 
+# Sign-off's router check finds M1 spacing errors between two abutting
+# cells that the router does not report: at the top, A2O1A1Ixp33 _33633_
+# and OAI21xp33 _33634_ at (205.6, 20.6 um). The right-hand cell of each
+# pair moves one site to the right, onto the fill's place, and its nets
+# are routed again with the other changed cells' nets.
+set separated_cells [dict get {acq_lane {} dunker_acq {_33634_}} $level]
+set site_width [[[lindex [[block] getRows] 0] getSite] getWidth]
+foreach name $separated_cells {
+  set inst [block_inst $name]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + $site_width}] $y
+  append text "Cell $name moved one site to the right\n"
+}
+
 global_route -start_incremental
 foreach line [repair_clock_slew] {
   append text "Clock buffer $line\n"
@@ -224,18 +238,6 @@ dict for {name state} [cell_states] {
     }
   }
 }
-# Nets that sign-off's router check finds too close, which the router
-# did not report, are routed again with the rest: at the top, two M1
-# wires at (205.6, 20.6 um) beside cell _33633_.
-set reroute_nets [dict get {acq_lane {} dunker_acq {_15854_ net8345}} $level]
-foreach name $reroute_nets {
-  set net [[block] findNet $name]
-  if {$net eq "NULL"} {
-    error "net $name to be routed again is not in the database"
-  }
-  dict set touched $name $net
-}
-
 set removed 0
 dict for {name state} $before {
   if {[[block] findInst $name] eq "NULL"} {

@@ -48,6 +48,7 @@ dunker_acq_place_r6    dunker_acq  dae7f9f   placement  -22.7 ps   -0.04   +21.8
 dunker_acq_cts_r6      dunker_acq  dae7f9f   clock tree  +49.9 ps   0.0     +10.1 ps   -         4,302.6 um2
 dunker_acq_grt_r5      dunker_acq  dae7f9f   global rt   +42.2 ps   0.0     +14.0 ps   0         4,342.7 um2
 dunker_acq_route_r5    dunker_acq  5a3b053   routed      +75.4 ps   0.0     -0.3 ps    0 DRC     -
+dunker_acq_fix_r1      dunker_acq  872657d   repaired    +76.7 ps   0.0     +5.2 ps    0 DRC     -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -88,6 +89,10 @@ The top's runs at dae7f9f are its second pass of this round, on the
 repaired lane's views, recorded in ``dunker_acq_route_r5.rst``; its
 routed figures are from the final stage after the swaps stage of
 5a3b053.
+
+The top's repair run 1 starts from routing run 5 and is recorded in
+``dunker_acq_fix_r1.rst``, with run 2, which moves one cell at the M1
+markers that sign-off found after run 1.
 
 The records are ``acq_lane_place_r1.rst`` to ``acq_lane_place_r3.rst``,
 ``dunker_acq_place_r2.rst`` (runs 1 and 2 of the top),
