@@ -655,6 +655,27 @@ that is short of the 20 ps repair margin its own delay cells (HB4xp67)
 at the pin, one a round, before the general hold repair. In routing run 4
 the clock-tree stage placed 1,169 of them and global route 111 more.
 
+7.9 Repair after routing
+------------------------
+
+Two stages follow detailed routing at both levels, each on the routed
+database with the parasitics extracted from it. The first adds and
+resizes cells: buffers on nets whose far loads miss the slew or
+capacitance limit, sizing and buffers on setup and hold misses, and a
+buffer for each group of far loads on a clock net whose registers see
+more than 55 ps of clock slew at the slow corner (loads more than 30 um
+from the driver, grouped where they lie within 25 um of each other).
+Unchanged cells are locked while the new and resized ones are legalized,
+and only the nets on changed cells are routed again. The second swaps
+cells between LVT and SLVT of the same footprint, which changes no wire.
+
+The clock rule serves the top's reference broadcast, whose level-3
+buffers the tree builder legalized into the centre channel while their
+registers lie across the surface SRAMs, up to 64 um away. Where sign-off's
+router check marks M1 spacing between two abutting cells that the router
+does not report, the right-hand cell moves one site to the right in the
+same stage.
+
 8. RTL freeze
 =============
 
@@ -687,9 +708,7 @@ e930062   Comment in the reset synchronizer: two cycles of internal reset
 ========  ==============================================================
 
 At the freeze the lane met the cycle after routing. The top's 39-bit peak
-comparison, which missed the cycle by 20.2 ps at placement, met it on the
-built tree (+7.2 ps at global route) but misses it by 49.2 ps after
-detailed routing, with the flow's own extraction. Timing repair on the
-routed database comes first; if it cannot close the path, a register
-after the comparison is the first change after the freeze, with that
-report as its reason.
+comparison, which missed the cycle by 20.2 ps at placement and by 49.2 ps
+after the first detailed route, meets it on the rebuilt top (+76.7 ps of
+setup slack at sign-off, commit 872657d), so no register was added after
+it.

@@ -97,5 +97,49 @@ M1 markers           2                 2
 Cells                31,001            31,023
 ===================  ================  ================
 
-The setup and hold figures are the flow's; sign-off's are in the
-README's table.
+The setup and hold figures of run 1 are the flow's; sign-off read the
+same.
+
+Run 2
+=====
+
+.. code-block:: text
+
+   Cell _33634_ moved one site to the right
+   Cells new, resized or moved: 24, removed: 0, nets routed again: 47
+
+The router took six iterations again (333, 72, 61, 1, 1, 0 violations)
+and did not stop. The lane's repair stage, rerun on the changed script,
+gave the same cells and the same views.
+
+Sign-off at commit 7e53987, after the lane's own run had passed on the
+rebuilt lane:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 78 s
+   PASS  clocks       22 of 22 items passed, 307 s
+   PASS  routing      5 of 5 items passed, 765 s
+   OPEN  ir           0 of 2 items passed, 802 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN dunker_acq (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+===================  ================  ================  ================
+Figure               Run 5 (routed)    Repair run 1      Repair run 2
+===================  ================  ================  ================
+Setup, slow          +75.4 ps          +76.7 ps          +76.7 ps
+Hold, fast           -0.3 ps           +5.2 ps           +5.2 ps
+Clock slew, typical  138.0 ps, 3 pins  within 60 ps      within 60 ps
+M1 markers           2                 2                 0
+Cells                31,001            31,023            31,023
+===================  ================  ================  ================
+
+Setup and hold are sign-off's figures for runs 1 and 2 and the flow's
+for run 5 (they agree there). The flat timing check on these outputs
+passes (setup +4.4 ps inside the lane, hold +5.2 ps), and the flat skew
+moved from 112.2 to 110.8 ps at the slow corner.
+
+An earlier sign-off run on this build was started while the lane's own
+run was still writing its report. Its drop analysis then gave each lane
+0 W, without an error, and read 0.73% and 0.71%; it was stopped and is
+not used.

@@ -49,6 +49,7 @@ dunker_acq_cts_r6      dunker_acq  dae7f9f   clock tree  +49.9 ps   0.0     +10.
 dunker_acq_grt_r5      dunker_acq  dae7f9f   global rt   +42.2 ps   0.0     +14.0 ps   0         4,342.7 um2
 dunker_acq_route_r5    dunker_acq  5a3b053   routed      +75.4 ps   0.0     -0.3 ps    0 DRC     -
 dunker_acq_fix_r1      dunker_acq  872657d   repaired    +76.7 ps   0.0     +5.2 ps    0 DRC     -
+dunker_acq_fix_r2      dunker_acq  7e53987   repaired    +76.7 ps   0.0     +5.2 ps    0 DRC     -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and

@@ -19,29 +19,26 @@ in `doc/interface.rst`, the review of the plan is in
 
 The design is **not signed off**. The lane `acq_lane` is **signed off**:
 its `signoff run` reads `SIGNOFF PASS acq_lane: 28 passed`. The top
-`dunker_acq` is not: a full run at commit b59317f, after the stale
-pending rows were removed, reads `SIGNOFF OPEN dunker_acq: 25 passed;
-open: routing, ir, slack, clocks, record`, with `levels` passing on the
-signed-off lane. The five open items (hold -0.3 ps on one scan input,
-clock slew at 3 pins, 2 M1 spacing markers, the drop at the lanes' single
-nodes, and no recorded figures) stand in `signoff/pending`
-(`runs/signoff_r3.rst`).
+`dunker_acq` reads `SIGNOFF OPEN dunker_acq: 29 passed; open: ir`: every check passes but the static drop
+`ir`, which is a `tool:` item (below), with `levels` passing on the
+signed-off lane.
 
-Both levels were rebuilt this round from an empty build folder, and
-`make signoff` (`scripts/signoff_steps.sh`) ran on them: the lane to GDS
-and its views, `signoff run` of the lane, the top to GDS, `signoff run`
-of the top, and the project's own checks. The lane's placement to
-routing are from commit e930062 and its repair, swaps and final stages
-from f31b6bd; the top's placement to routing are from dae7f9f and its
-swaps and final stages from 5a3b053. The sign-off runs and checks quoted
-below are those of `make signoff` started at commit dad25c2 on those
-layouts (sign-off run 3), with the lane's second full run after its
-figures were recorded, and the flat-timing, clock and ir-cells checks
-run by hand at commit 7aa285a after `make signoff` could not run the
-first two (the later commits change documents, the pending list and the
-project's checks, not the layouts). `runs/runs.rst` lists every flow run with its commit; the records of
-this round are `runs/acq_lane_route_r4.rst`,
-`runs/dunker_acq_route_r5.rst` and `runs/signoff_r3.rst`.
+`make signoff` (`scripts/signoff_steps.sh`) ran once, uninterrupted, in a
+fresh clone of commit cabfc49 with an empty build folder: both levels from
+synthesis to GDS, `signoff run` at each level, and the project's own
+checks, in 3 hours 33 minutes (sign-off run 4, `runs/signoff_r4.rst`). The
+lane passed and reproduced the working build byte for byte (DEF, netlist,
+timing views). The top read `SIGNOFF FAIL` on one stale pending row, with
+hold -0.3 ps, clock slew, two M1 markers and the drop open; its figures
+were recorded in `runs/signoff.csv` by that run.
+
+The top's repair stage (`flow/fix.tcl`) then mended hold, clock slew and
+the M1 markers on the routed database (commits 872657d and 7e53987,
+`runs/dunker_acq_fix_r1.rst`): `make gds` restarted both levels at that
+stage, since its script changed, and gave the lane's views unchanged. The
+sign-off figures below are from the runs on that build: the lane's and
+the top's `signoff run` at commit 7e53987, and the project's checks on
+their outputs. `runs/runs.rst` lists every flow run with its commit.
 
 The RTL is frozen at commit 9452cc9 (the specification, Section 8). The
 changes after it are listed there with their reasons: assertion guards
@@ -54,26 +51,26 @@ been measured.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +4.4 ps; top +75.4 ps | sign-off run 3, `slack` |
-| Hold, fast corner | no negative slack | Lane +6.1 ps; top -0.3 ps (one scan input) | sign-off run 3, `slack` |
+| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +4.4 ps; top +76.7 ps | `signoff run`, `slack` |
+| Hold, fast corner | no negative slack | Lane +6.1 ps; top +5.2 ps | `signoff run`, `slack` |
 | Throughput | at most 35,000 cycles a block and hypothesis | 30,873 | `bench_hypothesis_cycles`, sign-off bench |
 | Testbench on the RTL | every run passes | every run passes at both levels | sign-off `bench` |
-| Testbench on the netlists | every run passes | Lane 12 of 12 items; top 12 of 12 (its 13th item was a stale pending row) | sign-off `gatesim` |
+| Testbench on the netlists | every run passes | 12 of 12 items at both levels | sign-off `gatesim` |
 | Coverage | 90% of lines and branches | passes at both levels | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | Lane 96.7% and 80%; top 86.7% and 100% | sign-off `mutants`, `runs/mutants.rst` |
 | Equivalence | final = synthesized = RTL | proved at both levels | sign-off `equiv`, `rtl` |
 | Power | reported | Lane 41.57 mW; top 206.2 mW with the four lanes | sign-off `power` |
 | Lane utilization | 54% routed | 51.7% | project `shares` check |
 | SLVT share | at most 35% of cells at each level | Lane 13.5%, top 14.4% | project `shares` check |
-| Clock insertion | 600 ps from the pin; 340 ps to a lane port, 210 ps inside a lane | 526.0 ps; lane ports up to 306.1 ps; 201.7 ps inside a lane (slow, flat) | project `clocks` check |
-| Clock skew, flat | 100 ps over every core register | 112.2 ps (slow), 102.9 ps (fast) | project `clocks` check |
-| Clock slew | the sign-off limit of 60 ps | top 138.0 ps at 3 of 4,300 pins | sign-off `clocks` |
+| Clock insertion | 600 ps from the pin; 340 ps to a lane port, 210 ps inside a lane | 525.8 ps; lane ports up to 306.1 ps; 201.7 ps inside a lane (slow, flat) | project `clocks` check |
+| Clock skew, flat | 100 ps over every core register | 110.8 ps (slow), 101.9 ps (fast) | project `clocks` check |
+| Clock slew | the sign-off limit of 60 ps | within the limit at both levels | sign-off `clocks` |
 | Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.49%; top 3.88% (VDD) and 5.11% (VSS) at the lanes' single nodes, 1.55% on its own cells; 2.04% summed | sign-off `ir`; project `ir-cells` check |
-| Routing and DRC | no marker | Lane clean; top 2 M1 spacing markers; the DRC deck clean on the windows it ran (lane 57 of 285, top 344 of 1,716) | sign-off `routing`, `drc` |
-| Scan shift | every chain shifts | every lane and top chain, on the final netlists | `make scan-shift` |
+| Routing and DRC | no marker | clean at both levels; the DRC deck clean on the windows it ran (lane 57 of 285, top 344 of 1,716) | sign-off `routing`, `drc` |
+| Scan shift | every chain shifts | 4 of 4 lane and 22 of 22 top chains, on the final netlists | `make scan-shift` |
 | Reset, four-state | no control output unknown after reset | passes | `make reset-check` |
-| Flat timing | no negative slack in either mode or corner | setup +4.4 ps (inside the lane), hold -0.3 ps (1 endpoint) | project `flat-timing` check |
-| Kit update what-if | the gap the ECO faces | M2 to M5 capacitance +10%: lane setup +5.6 to -13.3 ps, top +104.5 to +83.7 ps | project `cap-whatif` check |
+| Flat timing | no negative slack in either mode or corner | setup +4.4 ps (inside the lane), hold +5.2 ps; passes | project `flat-timing` check |
+| Kit update what-if | the gap the ECO faces | M2 to M5 capacitance +10%: lane setup +4.4 to -24.0 ps, top +76.7 to +55.2 ps | project `cap-whatif` check |
 | Kit update by ECO | no banned cell, no moved macro, pin or outline | not started | |
 
 ## Open items
@@ -81,45 +78,37 @@ been measured.
 The items below are open, each with its reason; the sign-off misses stand
 in `signoff/pending` with their figures.
 
-- **Top hold.** One scan input (`u_search.u_code_generator.phase[18]/SI`)
-  misses hold by 0.3 ps: a flop's output goes straight into it, so the
-  swaps stage (`flow/eco.tcl`) has no cell to slow, and an SLVT capturing
-  flop made it worse (-4.6 ps).
-- **Top repair stage.** The repair stage with new wires (`flow/fix.tcl`)
-  mends the lane (7 buffers and 14 resized cells, 45 nets routed again
-  in 17 minutes) but stopped twice at the top on DRT-1231, a scan-enable
-  pin without an access point beside a new cell, 22 minutes into its
-  router. Its retry cannot read the pin's name from the error that it
-  catches, so it does not take effect; the top's swaps stage reads the
-  routed database instead (`runs/dunker_acq_route_r5.rst`).
-- **Top clock slew.** Three clock pins see 138 ps against 60 ps: the
-  tree builder hung their registers on a level-3 net of the reference
-  broadcast's gated clock.
-- **Top routing markers.** Two M1 spacing markers at one place, which
-  the router did not report.
 - **Top supply drop.** `tool:` the sign-off drop analysis gives each
   lane one node of the top's grid and draws the lane's whole 41.6 mW
-  there, so its worst figures (3.88% and 5.11%) are those nodes. The
-  lane's current enters over its M5 straps at 442 landings a rail, whose
-  drop the lane's own run judges (0.49%). The project's `ir-cells` check
+  there, so its worst figures (3.88% and 5.11%) are those nodes. The lane's
+  current enters over its M5 straps at 442 landings a rail, whose drop
+  the lane's own run judges (0.49%). The project's `ir-cells` check
   stands in for the top's share: it reads the same run's node voltages
-  without the lane nodes, and finds 1.55% on the top's own cells (within
-  1.7%) and 2.04% summed with the lane (within 2.5%). The 10 um M8 and
-  M9 mesh of this round took the top's own cells from 69 mV to 10.8 mV.
-  With a bump column on every VSS strap, each VDD bump covers two M9
-  straps and each VSS bump one (the specification, Section 7.7).
-- **Clock skew.** The flat skew over every core register is 112.2 ps:
-  the surface units' gated branches spread the top's registers, and the
-  tree builder does not balance gated branches against the lanes.
+  without the lane nodes, and finds 1.55% on the top's own cells (within 1.7%) and 2.04% summed with the lane (within 2.5%). The row was tried again on
+  signoff 1.6d and still fails the same way. One top run in this round
+  started while the lane's run was still writing its report, and the
+  analysis then gave each lane 0 W and passed (0.73% and 0.71%) without
+  an error; that run was stopped and is not used.
+- **Clock skew.** The flat skew over every core register is 110.8 ps at the slow corner (101.9 ps fast)
+  against 100 ps. The top's own registers alone spread from 415 to
+  526 ps at the slow corner: 38 registers on five leaf buffers arrive
+  late, because their level-5 buffers stand in the centre channel across
+  the surface SRAMs and drive them at 140 ps of slew, and two surface
+  registers hang straight on level-2 nets of their gated clocks and
+  arrive early. The mend belongs in the top's clock-tree stage.
 - **Lane outline.** The routed lane reads 51.7% against 54%. The rebuild
   kept the sizing rule; the 54% outline missed setup by 47.1 ps at global
   route in a trial, on the inverse-transform flag's fan-out, and waits
   for a change that splits it (the specification, Section 7.1).
 - **Capacitance what-if.** The kit update's 10% rise on M2 to M5 takes
-  the lane's setup to -13.3 ps; the check reads the top's base hold at
-  -11.2 ps, against sign-off's -0.3 ps, which is not explained yet.
-- **Top record.** The top has no recorded figures; it is to be recorded
-  on its first clean run.
+  the lane's setup from +4.4 to -24.0 ps (the top keeps +55.2 ps). The
+  figures of sign-off run 3 (-13.3 ps, and a top base hold of -11.2 ps
+  that did not match sign-off) came from ideal clocks, because the check
+  inherited the placement set's `CHECK_CLOCK_TREE_BUILT=0` from the outer
+  make; `make signoff` clears those settings since commit 57143b8.
+- **DRT-1231 retry.** The repair stage now reads a stopped router's pin
+  names from its own log and routes those nets again, but neither top
+  run stopped, so that path has not been exercised.
 - **Mutant survivors.** Survivors that cannot change an output that the
   bench can see are analysed in `runs/mutants.rst`.
 - **Bench time.** The six runs take about a minute together, over the
@@ -130,12 +119,13 @@ in `signoff/pending` with their figures.
   times 1.5; the top die is 432.1 by 389.3 um against about 396 by 345 um.
 - **Feed-point freshness.** `signoff/*.sources.toml` are generated by
   `make sources` from the top's power grid and committed; no step checks
-  that the committed lists match a rebuilt grid (they did in this round,
-  by a regeneration that left them unchanged).
+  that the committed lists match a rebuilt grid (they did in an earlier
+  round, by a regeneration that left them unchanged).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
-steps in 585 s on an idle machine and in 692 s beside two sign-off runs,
-within the 20-minute aim.
+steps at commit 7e53987 in 1,507 s beside two flow and sign-off runs,
+over the 20-minute aim on a loaded machine; on an idle machine it took
+585 s in the previous round.
 
 ## Building and testing
 
@@ -147,7 +137,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | The continuous-integration steps (`scripts/ci_steps.sh`), also run by `.ci/run` |
-| `make signoff` | Both levels to GDS, `signoff run` at each level and the project's own checks (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD=acq_lane` records that level's figures); about 1.5 hours on a built tree |
+| `make signoff` | Both levels to GDS, `signoff run` at each level and the project's own checks (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq"` records those levels' figures); about 3.5 hours from an empty build folder |
 | `make model-check` | Reference-model checks, among them the bank-schedule walk |
 | `make cases` | Regenerates the testbench vectors and fails if they differ from the commit |
 | `make unit` | Unit tests of the FFT engine, the lane, the top shell and the search core |
