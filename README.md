@@ -19,9 +19,9 @@ in `doc/interface.rst`, the review of the plan is in
 
 The design is **not signed off**. The lane `acq_lane` is **signed off**:
 its `signoff run` reads `SIGNOFF PASS acq_lane: 28 passed`. The top
-`dunker_acq` reads `SIGNOFF OPEN dunker_acq: 29 passed; open: ir`: every check passes but the static drop
-`ir`, which is a `tool:` item (below), with `levels` passing on the
-signed-off lane.
+`dunker_acq` reads `SIGNOFF OPEN dunker_acq: 29 passed; open: ir`:
+every check passes but the static drop `ir`, which is a `tool:` item
+(below), with `levels` passing on the signed-off lane.
 
 `make signoff` (`scripts/signoff_steps.sh`) ran once, uninterrupted, in a
 fresh clone of commit cabfc49 with an empty build folder: both levels from
@@ -84,13 +84,14 @@ in `signoff/pending` with their figures.
   current enters over its M5 straps at 442 landings a rail, whose drop
   the lane's own run judges (0.49%). The project's `ir-cells` check
   stands in for the top's share: it reads the same run's node voltages
-  without the lane nodes, and finds 1.55% on the top's own cells (within 1.7%) and 2.04% summed with the lane (within 2.5%). The row was tried again on
-  signoff 1.6d and still fails the same way. One top run in this round
+  without the lane nodes, and finds 1.55% on the top's own cells (within
+  1.7%) and 2.04% summed with the lane (within 2.5%). The row was tried
+  again on signoff 1.6d and still fails the same way. One top run in this round
   started while the lane's run was still writing its report, and the
   analysis then gave each lane 0 W and passed (0.73% and 0.71%) without
   an error; that run was stopped and is not used.
-- **Clock skew.** The flat skew over every core register is 110.8 ps at the slow corner (101.9 ps fast)
-  against 100 ps. The top's own registers alone spread from 415 to
+- **Clock skew.** The flat skew over every core register is 110.8 ps at
+  the slow corner (101.9 ps fast) against 100 ps. The top's own registers alone spread from 415 to
   526 ps at the slow corner: 38 registers on five leaf buffers arrive
   late, because their level-5 buffers stand in the centre channel across
   the surface SRAMs and drive them at 140 ps of slew, and two surface
@@ -106,6 +107,10 @@ in `signoff/pending` with their figures.
   that did not match sign-off) came from ideal clocks, because the check
   inherited the placement set's `CHECK_CLOCK_TREE_BUILT=0` from the outer
   make; `make signoff` clears those settings since commit 57143b8.
+- **Clean run at the current commit.** The uninterrupted `make signoff`
+  from a clean clone ran at commit cabfc49. The repair-stage commits
+  after it were built by `make` restarting both levels at that stage;
+  a clean run at the current commit has not been made.
 - **DRT-1231 retry.** The repair stage now reads a stopped router's pin
   names from its own log and routes those nets again, but neither top
   run stopped, so that path has not been exercised.
