@@ -128,9 +128,9 @@ in `signoff/pending` with their figures.
   round, by a regeneration that left them unchanged).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
-steps at commit 7e53987 in 1,507 s beside two flow and sign-off runs,
-over the 20-minute aim on a loaded machine; on an idle machine it took
-585 s in the previous round.
+steps at commit 1de65e7 in 720 s on an idle machine, and at 7e53987 in
+about 14 minutes beside two flow and sign-off runs, within the 20-minute
+aim.
 
 ## Building and testing
 
