@@ -7,7 +7,10 @@ source flow/common.tcl
 source flow/clock.tcl
 source flow/image.tcl
 
-set_thread_count 4
+# Fixed thread counts, so that a run repeats: four at the lane, whose ECO
+# of sign-off run 9 this reproduces, and eight at the top, whose repair
+# rounds route the whole top again (a round took over an hour at four).
+set_thread_count [expr {$level eq "dunker_acq" ? 8 : 4}]
 
 # ----------------------------------------------------------------------
 # Inputs and the ECO level's folder

@@ -8,19 +8,20 @@
 # Three chains run side by side, each step of a chain after the last:
 #
 #   main:  lane to GDS, lane views, top to GDS, the top's feed points,
-#          then (after the ECO chain's lane sign-offs) the top's sign-off
-#          and the checks of the frozen databases
-#   eco:   after the lane's views: the lane's sign-off, kit update, the
-#          lane's ECO, its views and the ECO lane's sign-off; then (after
-#          the top's GDS) the top's ECO, its sign-off, the checks of the
-#          ECO databases and the hand-off views
+#          the top's sign-off and the checks of the frozen databases
+#   lane:  after the lane's views: kit update, the lane's ECO and the ECO
+#          lane's views, beside the lane's sign-off; then the ECO lane's
+#          sign-off
+#   eco:   after the top's GDS and the ECO lane's views: the top's ECO;
+#          after the ECO lane's sign-off, the ECO top's sign-off, the
+#          checks of the ECO databases and the hand-off views
 #
-# The lane's sign-off runs before the top's, and the ECO lane's before
-# the ECO top's, since the top's check 'levels' reads the lane's report.
-# At most two routers run at once (the top's, and the lane's ECO), which
-# keeps the run inside 47 GB. The two lane sign-offs run one after the
-# other, so that no two recording runs write runs/signoff.csv together;
-# the top's two finish about ten minutes apart.
+# Each top's sign-off starts after its lane's, since the top's check
+# 'levels' reads the lane's report. At most two routers run at once (the
+# top's and the lane's ECO, or the top's ECO beside none), which keeps the
+# run inside 47 GB. The two lane sign-offs run one after the other, so that
+# no two recording runs write runs/signoff.csv together; the top's two
+# start about an hour apart.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -70,6 +71,15 @@ join() {
   wait "$1" || true
 }
 
+# Waits inside one chain for a step of another (a sibling, which 'wait'
+# cannot name): until the step's status file exists or its chain ended.
+wait_step() {
+  local name=$1 pid=$2
+  while [ ! -e "$log_dir/$name.status" ] && kill -0 "$pid" 2>/dev/null; do
+    sleep 30
+  done
+}
+
 # Inputs of the project's checks on the ECO databases
 ECO_CHECKS="CHECKS_INPUTS=signoff CHECKS_DIR=build/checks_eco
   CHECK_LANE_ODB=build/acq_lane_eco/final.odb CHECK_TOP_ODB=build/dunker_acq_eco/final.odb
@@ -97,12 +107,20 @@ step lane_views        make views
 # ECO chain, first part: the lane
 # ----------------------------------------------------------------------
 
-eco_lane_chain() {
+# The lane's sign-off runs beside the kit update, the lane's ECO and the
+# ECO lane's views, which read only the lane's database.
+step_lane_signoff() {
   step lane_signoff      signoff run signoff/acq_lane.toml -j "$half_jobs" \
                            --out build/signoff/acq_lane $(record_flag acq_lane)
+}
+step_lane_signoff &
+lane_signoff_pid=$!
+
+eco_lane_chain() {
   step kit               make kit
   step eco_lane          make eco-kit LEVEL=acq_lane
   step eco_lane_views    make eco-views LEVEL=acq_lane
+  wait_step lane_signoff $lane_signoff_pid
   step eco_lane_signoff  signoff run signoff/acq_lane_eco.toml -j "$half_jobs" \
                            --out build/signoff/acq_lane_eco $(record_flag acq_lane_eco)
 }
@@ -117,15 +135,16 @@ step top_gds           make gds LEVEL=dunker_acq
 step sources_check     make sources-check
 step sources_fault     make sources-check-fault
 
-# The lane's sign-offs and the ECO lane's views
-join $eco_lane_pid
-
 # ----------------------------------------------------------------------
-# ECO chain, second part: the top, its checks and the hand-off
+# ECO chain of the top, its checks and the hand-off
 # ----------------------------------------------------------------------
 
+# The top's ECO needs the ECO lane's views, which the lane chain writes
+# before its last step.
 eco_top_chain() {
+  wait_step eco_lane_views $eco_lane_pid
   step eco_top           make eco-kit LEVEL=dunker_acq
+  wait_step eco_lane_signoff $eco_lane_pid
   step eco_top_signoff   signoff run signoff/dunker_acq_eco.toml -j "$half_jobs" \
                            --out build/signoff/dunker_acq_eco $(record_flag dunker_acq_eco)
   step eco_banned        make check-banned $ECO_CHECKS
@@ -148,6 +167,8 @@ eco_top_pid=$!
 # Frozen top's sign-off and the checks of the frozen databases
 # ----------------------------------------------------------------------
 
+# The lane's sign-off ended before the top's starts (levels).
+join $lane_signoff_pid
 step top_signoff       signoff run signoff/dunker_acq.toml -j "$half_jobs" \
                          --out build/signoff/dunker_acq $(record_flag dunker_acq)
 step scan_lane         make scan-shift LEVEL=acq_lane
@@ -165,6 +186,7 @@ step ir_cells          make check-ir-cells CHECKS_INPUTS=signoff
 step cap_whatif        make check-cap-whatif CHECKS_INPUTS=final
 step checks_faults     make checks-faults
 
+join $eco_lane_pid
 join $eco_top_pid
 
 # ----------------------------------------------------------------------
