@@ -26,8 +26,8 @@ from the west edge (the 2.16 um core margin and a 3.24 um strip of port
 buffers), the east lanes mirror them, the lanes are 7.02 um apart north
 to south, and the south lanes sit above a 10.26 um band that carries the
 clock trunk. At the workload the top with its four lanes draws 239.0 mW
-and one lane 49.7 mW after the kit-update ECO (sign-off run 9 at 80347e5,
-release 1.0). The lane is signed off before and after the ECO; the top
+and one lane 49.7 mW after the kit-update ECO (sign-off run 10 at 4efbc28,
+release 1.1). The lane is signed off before and after the ECO; the top
 is open on its static drop, a tool item with its stand-in passing
 (Section 10).
 
@@ -85,28 +85,28 @@ and skew from the project's clocks check, flat across both levels. Only
 ============  =========  ==============  ==========================  ==========================
 Clock         Period     Uncertainty     Insertion, pin to register  Skew over its registers
 ============  =========  ==============  ==========================  ==========================
-``core_clk``  909 ps     27.3 ps, 8 ps   558.3 ps slow, 403.5 fast   83.7 ps slow, 82.2 fast
+``core_clk``  909 ps     27.3 ps, 8 ps   468.6 ps slow, 322.8 fast   82.9 ps slow, 77.3 fast
 ``smp_clk``   61,035 ps  1,831 ps, 8 ps  not measured                not measured
 ``reg_clk``   10,000 ps  300 ps, 8 ps    not measured                not measured
 ============  =========  ==============  ==========================  ==========================
 
 Uncertainty is given for setup and then hold. The ``core_clk`` figures
-are from the ECO databases of sign-off run 9 (release 1.0 at 80347e5),
+are from the ECO databases of sign-off run 10 (release 1.1 at 4efbc28),
 against 600 ps of insertion and 100 ps of skew (the specification,
 Section 7.6). Six BUFx12f buffers 75 um apart carry ``core_clk`` from its
 pin along the south band and up the centre gap, and an H of the flow's
 own feeds the four lane clock ports from the trunk's end. The lane's
 clock port arrivals and its own latency are given in the next table,
-from the same run. After the ECO the lane ports miss their budget by
-2.6 ps (a pending item, Section 10).
+from the same run. The trunk, the H and the tree's upper levels are
+routed on M6 and M7, which the kit update leaves unchanged.
 
 ======================================  ======  =================  ========
 Figure                                  Budget  Slow               Fast
 ======================================  ======  =================  ========
-Pin to a lane clock port, latest        340 ps  342.6 ps           249.3 ps
-Lane clock port to lane registers       210 ps  199.3 ps           148.1 ps
-Lane view, earliest to latest register  none    138.3 to 190.6 ps  none
-Lane view, mean latency                 none    174.4 ps           none
+Pin to a lane clock port, latest        340 ps  254.2 ps           172.8 ps
+Lane clock port to lane registers       210 ps  200.3 ps           148.7 ps
+Lane view, earliest to latest register  none    141.0 to 194.1 ps  none
+Lane view, mean latency                 none    177.9 ps           none
 ======================================  ======  =================  ========
 
 The top's repair stage holds the flat skew by delaying early sinks, with
@@ -284,12 +284,12 @@ ran on the databases of sign-off run 6.
 ==================================  =====  ==========================  ==========================
 Level and figure                    Limit  Measured                    Run
 ==================================  =====  ==========================  ==========================
-Lane                                0.8%   0.554%                      Sign-off run 9
-Lane after the kit ECO              0.8%   0.562%                      Sign-off run 9
-Top, lanes' single nodes            1.7%   3.557% VDD, 6.359% VSS      Sign-off run 9
-Top, own cells (``ir-cells``)       1.7%   1.495% worst rail           Sign-off run 9
-Own cells and lane, summed          2.5%   2.049%                      Sign-off run 9
-ECO top, own cells, and summed      1.7%   1.503%, 2.065% summed       Sign-off run 9
+Lane                                0.8%   0.554%                      Sign-off run 10
+Lane after the kit ECO              0.8%   0.562%                      Sign-off run 10
+Top, lanes' single nodes            1.7%   3.557% VDD, 6.359% VSS      Sign-off run 10
+Top, own cells (``ir-cells``)       1.7%   1.495% worst rail           Sign-off run 10
+Own cells and lane, summed          2.5%   2.049%                      Sign-off run 10
+ECO top, own cells, and summed      1.7%   1.503%, 2.065% summed       Sign-off run 10
 Top, own cells, probe               1.7%   8.73 mV VDD, 8.42 mV VSS    Top trial run 8
 Top, own cells, old 11 by 9 array   1.7%   2.17% worst rail            Top rebuild run 6
 ==================================  =====  ==========================  ==========================
@@ -358,6 +358,9 @@ Top ECO in make signoff                  +4.1 ps swapped, no repair, 0 banned, n
                                          moved
 Sign-off of the ECO lane and top         lane 29 passed (PASS); top 29 passed, open only    Sign-off run 9
                                          on the tool drop item
+Top ECO, clock nets on M6 and M7         -1.2 ps swapped, +20.1 ps after one round (1       Sign-off run 10
+                                         resized, 4 buffers, 11 nets), 0 banned, no macro
+                                         moved; lane ECO and both sign-offs as in run 9
 =======================================  =================================================  ============================
 
 A swap-and-size ECO cannot close the lanes built so far, because their
@@ -399,23 +402,17 @@ databases exist.
 10. Open items
 ==============
 
-The first three items are the rows of the sign-off pending list.
+The first two items are the rows of the sign-off pending list.
 
 - The top's drop reads 3.557% on VDD and 6.359% on VSS against 1.7% at
   the lanes' single nodes, a tool item whose stand-in, the ``ir-cells``
   check, passes at 1.495% for the top's own cells and 2.049% summed with
-  the lane (sign-off run 9; 1.503% and 2.065% at the ECO top). The
+  the lane (sign-off run 10; 1.503% and 2.065% at the ECO top). The
   summed project check reads 6.913% (6.956% after the ECO) for the same
   reason.
-- The lane clock ports arrive at up to 342.6 ps against their 340 ps
-  budget at the slow corner on the ECO databases, while insertion
-  (558.3 ps), flat skew (83.7 ps) and the lane's own share (199.3 ps)
-  pass; the frozen databases meet it at 330.1 ps (sign-off run 9). The
-  flow after the release routes the trunk on M6 and M7 (251.3 ps in a
-  trial), not yet through a clean run.
-- The frozen databases miss the kit what-if (lane -59.0 ps with the
-  swaps), which the ECO closes in the same run (lane +0.5 ps, top
-  +4.1 ps).
+- The frozen databases miss the kit what-if (lane -59.0 ps, top -1.2 ps
+  with the swaps), which the ECO closes in the same run (lane +0.5 ps,
+  top +20.1 ps).
 - The top is 425.95 by 378.54 um against the plan's 396 by 345 um, and
   the lane holds 47,025 cells at synthesis against the plan's 26,000.
 - ``smp_clk`` and ``reg_clk`` insertion and skew have not been measured

@@ -728,12 +728,12 @@ Skew over all core registers, flat     100 ps
 Clock buffers are SLVT, from BUFx4f to BUFx12f. Clock nets that drive
 no register pin (the trunk, the lane H and the tree's upper levels) are
 routed on M6 and M7 at the top and modelled on M6; the lane's tree
-routes on its signal layers, M2 to M5, and is modelled on M5. Release
-1.0 (commit 80347e5) still routed the top's clock nets on M2 to M7: the
-router laid the trunk mostly on M2 and M3, its lane ports met the budget
-at 330.1 ps and missed it after the kit update at 342.6 ps, since the
-update raises M2 to M5 capacitance. On M6 and M7 a trial on the same
-placement gave 251.3 ps (top clock tree run 9). In the lane's SDC the clock port is driven by a drive-8
+routes on its signal layers, M2 to M5, and is modelled on M5. The kit
+update raises M2 to M5 capacitance, so the top's trunk is kept off those
+layers. Routed on M2 to M7 (release 1.0), the trunk lay mostly on M2 and
+M3, and the lane ports moved from 330.1 ps to 342.6 ps with the update.
+On M6 and M7 they arrive at 251.3 ps frozen and 254.2 ps after the ECO
+(sign-off run 10). In the lane's SDC the clock port is driven by a drive-8
 clock buffer, as the top's tree drives it.
 
 7.7 Supply feed points

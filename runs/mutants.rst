@@ -118,3 +118,46 @@ and left the same five survivors, each analysed in the table above: 16
 written for them in these runs. Mutant 16 cannot change any output, and
 the others change no trace at the register port, the interrupt or the
 scan outputs in any of the six bench runs.
+
+Survivors at commit 4efbc28
+===========================
+
+``signoff run --only mutants`` ran from the sources of commit 4efbc28 at
+both levels (two threads, lane 665 s, top 1,144 s).
+
+.. code-block:: text
+
+   lane  PASS mutants  all 96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+                       control 80 % (at least 70), 16 of 20 caught (1 others proved equivalent)
+   top   PASS mutants  all 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent, 1 set aside)
+                       control 100 % (at least 70), 20 of 20 caught (0 others proved equivalent, 2 set aside)
+
+The survivors are the nine of the tables above. Each was examined again
+for a test that works through the top's ports on behaviour that the
+specification states, by reading the RTL, the specification and each
+survivor's last run (every one ends in ``BENCH PASS``), and none was
+found. No mutant was simulated by hand in this examination.
+
+- Mutant 16 (``sine[15]``) needs a twiddle table other than the eighth
+  wave of Section 3.2, whose largest sine part is 11,585.
+- Mutants 93 and 95 (lost resets) are cleared by the second or third
+  cycle of a lane reset, which lasts at least three cycles (Section 6.3).
+  The ``core_reset`` run already resets in the middle of a LOAD with short
+  and long pulses and checks the next sweep.
+- Mutants 94 and 98, and the top's lane 1 ``spec_of_b``, change a load
+  enable or a clock-gate enable only. Their one data effect is on the
+  lane's spectrum output while its valid bit is low, which the top never
+  takes (interface, Section 6.3).
+- Lane 2's SPEC done compare needs SPEC at lane 2, which no register
+  reaches (Section 4.4).
+- ``word_free`` stuck at 1 needs a core clock about five times slower than
+  the sample clock.
+- Lane 1's bank 3 write enable stuck at 1 writes a stale word at each read
+  of bank 3, which the stage writes back correctly 13 cycles later, before
+  any read (Section 4.2).
+
+A test on the SRAM pins or the clock-gate enables would have to reach
+inside the design, which the bench cannot do, since the same bench runs
+on the flat netlists at gate level. The six bench runs take 34.6 s
+together on a loaded machine, against sign-off's 40 s, which leaves
+little room for a longer run.

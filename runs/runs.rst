@@ -81,6 +81,10 @@ signoff_r9 lane        acq_lane    80347e5   signed off  +6.8 ps    0.0     +5.7
 signoff_r9 top         dunker_acq  80347e5   signed off  +33.0 ps   0.0     +8.1 ps    0 DRC     3,879.0 um2
 signoff_r9 ECO lane    acq_lane    80347e5   signed off  +0.5 ps    0.0     +6.5 ps    0 DRC     -
 signoff_r9 ECO top     dunker_acq  80347e5   signed off  +4.1 ps    0.0     +8.5 ps    0 DRC     3,879.0 um2
+signoff_r10 lane       acq_lane    4efbc28   signed off  +6.8 ps    0.0     +5.7 ps    0 DRC     6,259.9 um2
+signoff_r10 top        dunker_acq  4efbc28   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
+signoff_r10 ECO lane   acq_lane    4efbc28   signed off  +0.5 ps    0.0     +6.5 ps    0 DRC     6,263.8 um2
+signoff_r10 ECO top    dunker_acq  4efbc28   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -166,4 +170,7 @@ trunk (``r9``, the same layout as sign-off run 9's top) and with the
 clock nets on M6 and M7 (``r9b``, after the release). Sign-off run 9
 (``signoff_r9.rst``) is release 1.0: a clean ``make signoff`` at 80347e5
 with the ECO of both levels, the four sign-offs and every project check.
-``dunker_acq_eco.png`` is its ECO top.
+Sign-off run 10 (``signoff_r10.rst``) is release 1.1: the same
+``make signoff`` at 4efbc28, with the top's clock nets on M6 and M7; its
+ECO top needed one repair round (+20.1 ps). ``dunker_acq_eco.png`` is
+now run 10's ECO top.

@@ -8,35 +8,34 @@ rate hypothesis, in four Doppler bins at once. The design has a top level,
 `dunker_acq`, and a lane partition, `acq_lane`, which is hardened once and
 placed four times. It targets the ASAP7 kit at 1.1 GHz at the slow corner.
 
-![Top level after the kit-update ECO, sign-off run 9](runs/dunker_acq_eco.png)
+![Top level after the kit-update ECO, sign-off run 10](runs/dunker_acq_eco.png)
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the review of the plan is in
 `doc/design_review.rst`, the reference model is described in
 `doc/model.rst`, and the integration notes are in `doc/integration.rst`.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit **80347e5**. Its figures come from **sign-off run
-9** (`runs/signoff_r9.rst`): `make signoff` from a clean clone of that
+Release 1.1 is commit **4efbc28**. Its figures come from **sign-off run
+10** (`runs/signoff_r10.rst`): `make signoff` from a clean clone of that
 commit with an empty build folder, which built both levels to GDS, ran
 the kit update and the ECO of both levels, `signoff run` at the four
 configurations (frozen and ECO, lane and top) and every project check,
-and wrote the hand-off folder.
+and wrote the hand-off folder, in 4 h 35 min.
 
 ```
 SIGNOFF PASS acq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN dunker_acq (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 SIGNOFF PASS acq_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN dunker_acq_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
-35 passed, 4 failed   (failed steps: eco_clocks eco_ir ir cap_whatif)
+36 passed, 3 failed   (failed steps: eco_ir ir cap_whatif)
 ```
 
 The failed project steps are `ir` and `eco_ir` (the summed drop, which
-reads the tool's lane node; the stand-in `ir-cells` passes at both),
-`cap_whatif` (the frozen gap that the ECO closes in the same run) and
-`eco_clocks` (below). The hand-off command is `make handoff`; the run
-wrote its 22 files.
+reads the tool's lane node; the stand-in `ir-cells` passes at both) and
+`cap_whatif` (the frozen gap that the ECO closes in the same run). The
+hand-off command is `make handoff`; the run wrote its 22 files.
 
 What is signed off and what is open:
 
@@ -45,17 +44,13 @@ What is signed off and what is open:
 - The top `dunker_acq` is open only on its static drop, a `tool:` item:
   the sign-off drop analysis draws each lane's whole current at one node
   of the top's grid. The project's `ir-cells` check stands in and passes
-  (below). The same holds for the ECO top.
-- The project's clocks check passes on the frozen databases (lane ports
-  330.1 ps against 340 ps) and **fails on the ECO databases** (342.6 ps):
-  the kit's capacitance rise on M2 to M5 adds 12.5 ps to the trunk,
-  which the router laid mostly on M2 and M3. The mend, the clock trunk
-  and the tree's upper levels on M6 and M7, is in the flow after the
-  release (commit 2a3504a) and was tried on the release's placement: the
-  lane ports arrived at 251.3 ps, insertion 464.9 ps, setup +57.4 ps
-  (`runs/dunker_acq_cts_r9.rst`). Its ECO trial needed one repair round
-  and was stopped by its one-hour time-out in rerouting, so the mend has
-  been through neither an ECO nor a clean `make signoff`.
+  (below). The same holds for the ECO top. Signoff 1.6d was tried again
+  in this run with the same result.
+- The project's clocks check passes on the frozen and on the ECO
+  databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
+  clock trunk, lane H and upper tree levels are routed on M6 and M7,
+  which the kit update leaves unchanged; release 1.0 routed them on M2
+  to M7 and missed the port budget after the ECO (342.6 ps).
 - The kit what-if on the frozen databases fails by design: it measures
   the gap that the ECO then closes.
 
@@ -63,13 +58,13 @@ The RTL is frozen at commit 9452cc9; the changes after it are listed with
 their reasons in the specification, Section 8.
 
 The next table gives the targets of the specification against sign-off
-run 9 at 80347e5: the frozen databases and the ECO databases, each with
+run 10 at 4efbc28: the frozen databases and the ECO databases, each with
 its `signoff run` and the project's checks.
 
 | Target | Specification | Frozen | After the kit-update ECO | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +6.8 ps; top +33.0 ps | Lane +0.5 ps; top +4.1 ps | `signoff run`, `slack` |
-| Hold, fast corner | no negative slack | Lane +5.7 ps; top +8.1 ps | Lane +6.5 ps; top +8.5 ps | `signoff run`, `slack` |
+| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +6.8 ps; top +57.4 ps | Lane +0.5 ps; top +20.1 ps | `signoff run`, `slack` |
+| Hold, fast corner | no negative slack | Lane +5.7 ps; top +5.8 ps | Lane +6.5 ps; top +5.1 ps | `signoff run`, `slack` |
 | Throughput | at most 35,000 cycles a block and hypothesis | 30,873 | 30,873 | `bench_hypothesis_cycles` |
 | Reference broadcast | equal in all lanes, at most 7 cycles | 6 cycles in every lane | 6 cycles in every lane | RTL assertions in every bench run (specification, Section 4.6) |
 | Testbench on RTL and netlists | every run passes | passes at both levels | passes at both levels | sign-off `bench`, `gatesim` |
@@ -79,18 +74,18 @@ its `signoff run` and the project's checks.
 | Frozen logic, pins, outline | unchanged by the ECO | - | passes at both levels | sign-off `frozen` |
 | Banned cells | none after the ECO | lane 4,996, top 2,693 | lane 0, top 0 | project `banned` check |
 | Macros | none moved by the ECO | - | 0 moved at both levels | `make check-macros-unmoved` |
-| Power | reported | Lane 49.44 mW; top 237.83 mW with four lanes | Lane 49.70 mW; top 238.97 mW | sign-off `power` |
+| Power | reported | Lane 49.44 mW; top 237.65 mW with four lanes | Lane 49.70 mW; top 238.75 mW | sign-off `power` |
 | Lane utilization | 54% routed (52 to 56%) | 53.8% | 53.8% | project `shares` check |
-| SLVT share | at most 35% of cells | Lane 12.5%, top 13.0% | Lane 3.3%, top 4.3% | project `shares` check |
-| Clock insertion | 600 ps; 340 ps to a lane port, 210 ps inside a lane | 540.4 ps; lane ports 330.1 ps; 195.3 ps inside | 558.3 ps; **lane ports 342.6 ps**; 199.3 ps inside | project `clocks` check |
-| Clock skew, flat | 100 ps | 81.7 ps (slow), 79.4 ps (fast) | 83.7 ps (slow), 82.2 ps (fast) | project `clocks` check |
+| SLVT share | at most 35% of cells | Lane 12.5%, top 13.1% | Lane 3.3%, top 4.3% | project `shares` check |
+| Clock insertion | 600 ps; 340 ps to a lane port, 210 ps inside a lane | 464.9 ps; lane ports 251.3 ps; 196.1 ps inside | 468.6 ps; lane ports 254.2 ps; 200.3 ps inside | project `clocks` check |
+| Clock skew, flat | 100 ps | 81.1 ps (slow), 75.9 ps (fast) | 82.9 ps (slow), 77.3 ps (fast) | project `clocks` check |
 | Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top own cells 1.495%, 2.049% summed; tool nodes 3.557% and 6.359% | Lane 0.562%; top own cells 1.503%, 2.065% summed; tool nodes 3.576% and 6.395% | sign-off `ir`; project `ir-cells` |
 | Routing, DRC, LVS | no marker | clean at both levels | clean at both levels | sign-off `routing`, `drc`, `lvs` |
 | Scan shift | every chain shifts | 4 of 4 lane, 22 of 22 top chains | 4 of 4 and 22 of 22 | `make scan-shift` |
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
 | Flat timing | no negative slack | worst +5.7 ps | worst +0.5 ps | project `flat-timing` check |
 | Feed points | the committed lists are the built grid's | match | same grid | `make sources-check` |
-| Kit what-if | the gap the ECO faces | lane -59.0 ps, top +4.1 ps | closed | project `cap-whatif` check |
+| Kit what-if | the gap the ECO faces | lane -59.0 ps, top -1.2 ps | closed | project `cap-whatif` check |
 
 ## Open items
 
@@ -104,24 +99,22 @@ in `signoff/pending` with their figures.
   at 425 VDD and 400 VSS landings, whose drop the lane's own run judges.
   The project's `ir-cells` check stands in. The summed project check `ir`
   fails for the same reason.
-- **Lane clock port budget after the ECO** (row `eco_clocks`): 342.6 ps
-  against 340 ps. The mend is in the flow after the release and needs a
-  clean run (above).
 - **Kit what-if on the frozen databases** (row `cap_whatif`): the gap that
   the ECO closes.
 - **Thin ECO lane margin.** The ECO lane closes setup by 0.5 ps.
 - **Mutant survivors.** The survivors are analysed in `runs/mutants.rst`;
   none has a new test, since none changes a trace at the register port,
-  the interrupt or the scan outputs in any bench run.
+  the interrupt or the scan outputs in any bench run, and a check at the
+  SRAM pins or clock-gate enables would have to reach inside the design.
+  The six bench runs take 34.6 s of sign-off's 40 s.
 - **Size against the estimates.** The lane is 47,025 cells at synthesis
   against the plan's estimate of 26,000, within the locked limit of 1.5
   times 52,000 (the specification, Section 7.4).
 - `smp_clk` and `reg_clk` insertion and skew are not measured.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
-steps at commit 2a3504a in 706 s; the later commit changes only the
-pending list, the recorded figures, documents and a comment in
-`flow/settings.tcl`.
+steps at commit 4efbc28 in 704 s; the later commits change documents,
+the pending list and the recorded figures.
 
 ## Building and testing
 
