@@ -79,15 +79,14 @@ outwards from it, half of each group on either side.
 
 The three clocks are asynchronous to each other, and their SDC names are
 the port names. The next table gives each clock with its insertion delay
-and skew from the project's clocks check, flat across both levels. Only
-``core_clk`` has been measured.
+and skew from the project's clocks check, flat across both levels.
 
 ============  =========  ==============  ==========================  ==========================
 Clock         Period     Uncertainty     Insertion, pin to register  Skew over its registers
 ============  =========  ==============  ==========================  ==========================
 ``core_clk``  909 ps     27.3 ps, 8 ps   468.6 ps slow, 322.8 fast   82.9 ps slow, 77.3 fast
-``smp_clk``   61,035 ps  1,831 ps, 8 ps  not measured                not measured
-``reg_clk``   10,000 ps  300 ps, 8 ps    not measured                not measured
+``smp_clk``   61,035 ps  1,831 ps, 8 ps  239.5 ps slow, 152.7 fast   35.7 ps slow, 21.9 fast
+``reg_clk``   10,000 ps  300 ps, 8 ps    154.4 ps slow, 109.4 fast   34.5 ps slow, 27.4 fast
 ============  =========  ==============  ==========================  ==========================
 
 Uncertainty is given for setup and then hold. The ``core_clk`` figures
@@ -97,7 +96,11 @@ Section 7.6). Six BUFx12f buffers 75 um apart carry ``core_clk`` from its
 pin along the south band and up the centre gap, and an H of the flow's
 own feeds the four lane clock ports from the trunk's end. The lane's
 clock port arrivals and its own latency are given in the next table,
-from the same run. The trunk, the H and the tree's upper levels are
+from the same run. The ``smp_clk`` and ``reg_clk`` figures are OpenSTA's
+``report_clock_latency``, which the same check writes: the latest late
+and the spread from earliest early to latest late arrival, 5% derates
+included, where the ``core_clk`` figures take the middle of early and
+late arrival. The trunk, the H and the tree's upper levels are
 routed on M6 and M7, which the kit update leaves unchanged.
 
 ======================================  ======  =================  ========
@@ -415,5 +418,4 @@ The first two items are the rows of the sign-off pending list.
   top +20.1 ps).
 - The top is 425.95 by 378.54 um against the plan's 396 by 345 um, and
   the lane holds 47,025 cells at synthesis against the plan's 26,000.
-- ``smp_clk`` and ``reg_clk`` insertion and skew have not been measured
-  in any run.
+

@@ -111,5 +111,18 @@ violation left. After extraction the ECO top reads +20.1 ps.
 Not checked
 ===========
 
-``smp_clk`` and ``reg_clk`` insertion and skew were not measured. The
-summed ``ir`` checks fail on the tool node, as in run 9.
+``smp_clk`` and ``reg_clk`` have no limit and are judged by no check.
+The clocks check writes OpenSTA's ``report_clock_latency`` for every
+clock (``build/checks*/clocks/CORNER/latency.txt``), which gives, with
+derates, earliest early to latest late:
+
+==================  ==================  ==================
+Clock and corner    Frozen              After the ECO
+==================  ==================  ==================
+``smp_clk`` slow    203.2 to 238.8 ps   203.8 to 239.5 ps
+``smp_clk`` fast    130.5 to 152.8 ps   130.8 to 152.7 ps
+``reg_clk`` slow    119.7 to 153.2 ps   119.9 to 154.4 ps
+``reg_clk`` fast    82.0 to 108.4 ps    82.0 to 109.4 ps
+==================  ==================  ==================
+
+The summed ``ir`` checks fail on the tool node, as in run 9.

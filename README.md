@@ -110,7 +110,11 @@ in `signoff/pending` with their figures.
 - **Size against the estimates.** The lane is 47,025 cells at synthesis
   against the plan's estimate of 26,000, within the locked limit of 1.5
   times 52,000 (the specification, Section 7.4).
-- `smp_clk` and `reg_clk` insertion and skew are not measured.
+- `smp_clk` and `reg_clk` have no limit and no project check of their
+  own; their insertion and skew are read from OpenSTA's clock latency
+  report that the clocks check writes (after the ECO, slow corner:
+  `smp_clk` 239.5 ps and 35.7 ps, `reg_clk` 154.4 ps and 34.5 ps,
+  sign-off run 10).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
 steps at commit 4efbc28 in 704 s; the later commits change documents,
