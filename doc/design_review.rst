@@ -394,16 +394,18 @@ covering run has not been made, the table says so.
      - Serious
      - Clock-tree cells may be swapped and resized, and the top's skew
        repair may add delay buffers at early sinks.
-     - Not yet covered: the ECO stage swaps the clock cells and then
-       holds them, and the project's clock check on the ECO databases
-       has not run.
+     - The project's clock check on the ECO databases, which passes in
+       sign-off run 10 (insertion 468.6 ps, skew 82.9 ps, lane ports
+       254.2 ps). The ECO stage swaps the clock cells and then holds
+       them; no resize or delay buffer has been needed.
    * - E4
      - The lane is closed before the top, so a flat miss at a lane port
        after the top's ECO could not be mended on the lane side.
      - Serious
      - The flat timing and clock checks run on both ECO databases; a
        lane-side repair means a second lane round and new lane views.
-     - The project's flat timing check on the ECO databases (not yet run).
+     - The project's flat timing check on the ECO databases: +0.5 ps in
+       sign-off run 10, with no lane-side repair needed.
    * - E5
      - The what-if timed setup only, so the ECO's effect on hold, the
        drop, the utilization window and the top was not known before the
@@ -413,7 +415,8 @@ covering run has not been made, the table says so.
        the drop, utilization and SLVT share are measured again on the
        ECO databases.
      - The what-if in each full pass; the shares and drop checks on the
-       ECO databases (not yet run).
+       ECO databases in sign-off run 10 (SLVT 3.3% and 4.3%, lane
+       utilization 53.8%, own-cell drop 1.503% and 2.065% summed).
    * - E6
      - The database keeps the old masters, so a later step (fill) could
        place a banned cell again after the swaps.
@@ -427,13 +430,17 @@ covering run has not been made, the table says so.
        the hand-off needs.
      - Minor
      - The hand-off target writes them from the ECO databases.
-     - ``make handoff`` (not yet run).
+     - ``make handoff`` in sign-off run 10, which wrote its 22 files.
    * - E8
      - Long reroutes after legalization could break antenna rules, and
        the plan had no antenna step.
      - Minor
-     - Antenna check and repair after each round's reroute.
-     - Sign-off's antenna check on the ECO databases (not yet run).
+     - Antenna check and repair after each round's reroute, on a kit
+       with antenna rules.
+     - Not applicable: ASAP7's technology LEF has no antenna rules, so
+       the ECO stage has no antenna step and sign-off reports its
+       antenna item as not applicable at all four configurations
+       (sign-off run 10).
    * - E9
      - "Changed cells" was not defined; counted with the swaps, the
        reroute would cover thousands of nets.

@@ -231,12 +231,11 @@ port budgets of 450 ps.
 
 The scan-shift check reads each level's chain report from placement. It
 takes the lane's 4 chains as chains 0 to 15 of the four lanes, adds the
-top's 6 chains, and shifts for the longest chain plus 512 cycles. No run
-record gives the chain lengths of the current netlists. ``make
-scan-shift`` passed 4 of 4 lane chains and 22 of 22 top chains on the
-final netlists of the lane at b650acb and the top at 693da75 (README
-status table), and every chain shifted in sign-off run 4. It has not run
-on the netlists of sign-off run 6.
+top's 6 chains, and shifts for the longest chain plus 512 cycles. In
+sign-off run 10 ``make scan-shift`` passed 4 of 4 lane chains and 22 of
+22 top chains on the frozen and on the ECO netlists. The lane's chains
+hold 1,232, 1,232, 1,232 and 1,230 flops, the top's four core chains 986,
+986, 986 and 984, its sample chain 267 and its register-port chain 91.
 
 7. Supply hookup
 ================
@@ -364,15 +363,20 @@ Sign-off of the ECO lane and top         lane 29 passed (PASS); top 29 passed, o
 Top ECO, clock nets on M6 and M7         -1.2 ps swapped, +20.1 ps after one round (1       Sign-off run 10
                                          resized, 4 buffers, 11 nets), 0 banned, no macro
                                          moved; lane ECO and both sign-offs as in run 9
+What-if with the ECO's repair, frozen     lane -59.0 ps swapped, +2.0 ps repaired (166       Kit what-if run 2
+databases of sign-off run 10             resized, 8 buffers); top -1.2 and +21.0 ps (1
+                                         resized, 4 buffers)
 =======================================  =================================================  ============================
 
-A swap-and-size ECO cannot close the lanes built so far, because their
-worst paths are built of functions that have no allowed fast drive. The
-current flow uses SLVT only in functions that have an SLVT drive of x1
-or more, which leaves out 40 cells (the specification, Section 9.6). The
-estimate on a lane built with that rule closes after sizing, against
--55.6 ps without it (kit margin run 1), but no level has been built to
-GDS with the rule.
+A swap-and-size ECO could not close the lanes built before the rule on
+threshold voltage, because their worst paths were built of functions
+that have no allowed fast drive. The flow uses SLVT only in functions
+that have an SLVT drive of x1 or more, which leaves out 40 cells (the
+specification, Section 9.6). Every level built since sign-off run 8 has
+the rule, and its ECO closes in one round. The what-if now runs the ECO
+stage's repair on the frozen databases and judges the result, so a
+frozen level that a swap-and-size ECO cannot close fails the what-if
+before the ECO runs.
 
 9. Hand-off views
 =================
@@ -399,8 +403,8 @@ level's three SPEF files are copies of its one extraction with the
 updated rules. The SDC files read the sign-off tool's SDC helpers at
 their first line for ``at_mean_arrival``, so a timer without those
 helpers needs each port's reference register set by hand. ``make
-handoff`` has not been run, and it cannot complete until both ECO
-databases exist.
+handoff`` needs both ECO databases, and in sign-off run 10 it wrote the
+folder's 22 files.
 
 10. Open items
 ==============
@@ -413,9 +417,11 @@ The first two items are the rows of the sign-off pending list.
   the lane (sign-off run 10; 1.503% and 2.065% at the ECO top). The
   summed project check reads 6.913% (6.956% after the ECO) for the same
   reason.
-- The frozen databases miss the kit what-if (lane -59.0 ps, top -1.2 ps
-  with the swaps), which the ECO closes in the same run (lane +0.5 ps,
-  top +20.1 ps).
+- The kit what-if failed in sign-off run 10 under its former criterion,
+  the frozen slack with the swaps (lane -59.0 ps, top -1.2 ps), which the
+  ECO closed in the same run (lane +0.5 ps, top +20.1 ps). It now judges
+  setup after the ECO stage's repair, which passes on the same databases
+  (lane +2.0 ps, top +21.0 ps, kit what-if run 2).
 - The top is 425.95 by 378.54 um against the plan's 396 by 345 um, and
   the lane holds 47,025 cells at synthesis against the plan's 26,000.
 

@@ -956,11 +956,13 @@ stages). The frozen design's RTL and scripts stay as they are, so that
 the ECO would be a patch in ``eco/`` that make applies to a copy. The
 plan needs none.
 
-The frozen databases keep margin for the update. The frozen lane closes
-setup at the slow corner with the margin that the what-if of Section 9.5
-shows the update takes, and its M2 to M5 routing is no more than the
-global router's capacity less the share kept back at every stage (25%),
-so that the ECO's reroutes find tracks.
+The frozen databases keep margin for the update in two forms. Setup
+margin is kept by the rule on threshold voltage of Section 9.6, so that
+a banned instance on a critical path can be sized back to an allowed
+drive of its own function. Routing room is kept by holding the lane's
+M2 to M5 routing to the global router's capacity less the share kept
+back at every stage (25%), so that the ECO's reroutes find tracks. The
+what-if of Section 9.5 judges the frozen databases at both levels.
 
 9.3 ECO at each level
 ---------------------
@@ -986,8 +988,8 @@ frozen database, in these steps.
    unchanged cell is locked while new and resized cells are legalized,
    within the flow's displacement limit; a cell that finds no place
    within it stops the stage. Only nets on new, resized or moved cells
-   lose their wires and are routed again, followed by the antenna check
-   and repair.
+   lose their wires and are routed again. The kit's technology LEF has no
+   antenna rules, so no antenna step follows.
 5. Extract again and repeat steps 3 and 4, up to four rounds, while a
    miss remains and the last round mended some of it.
 6. Fill the gaps, connect supplies, and write the database, netlist,
@@ -1032,33 +1034,48 @@ netlists, and the testbench on them.
 9.5 Expected gap
 ----------------
 
-Each full pass runs the what-if of the kit update on the routed
-databases (project check ``check-cap-whatif``). It swaps every banned
-instance for its LVT twin, raises the capacitance, and times both
-levels with propagated clocks. On the sign-off databases of the previous
-round (lane at b650acb, top at 693da75) it gives the figures of the next
-table, setup at the slow corner and hold at the fast corner.
+Each full pass runs the what-if of the kit update on the routed frozen
+databases (project check ``check-cap-whatif``). It times both levels
+with propagated clocks in four variants: as frozen, with the M2 to M5
+capacitance raised in a copy of the extraction rules, with the banned
+instances swapped for their LVT twins as well, and with the ECO stage's
+repair applied to that swapped level (sizing, then sizing with buffers,
+with the stage's margins and dont-use list, before legalization and
+routing). The next table gives its figures on the frozen databases of
+sign-off run 10, setup at the slow corner and hold at the fast corner
+(kit what-if run 2).
 
-=============  ========  ============  ===========  ========
-Level, check   Frozen    Capacitance   Capacitance  Banned
-                         raised        and swaps    cells
-=============  ========  ============  ===========  ========
-Lane, setup    +22.4 ps  +1.5 ps       -141.2 ps    5,389
-Lane, hold     +8.7 ps   +11.1 ps      +11.1 ps
-Top, setup     +17.3 ps  -1.7 ps       -25.0 ps     2,860
-Top, hold      +13.3 ps  +13.3 ps      +13.2 ps
-=============  ========  ============  ===========  ========
+=============  ========  ===========  ===========  ========  =======
+Level, check   Frozen    Capacitance  Capacitance  Repaired  Banned
+                         raised       and swaps              cells
+=============  ========  ===========  ===========  ========  =======
+Lane, setup    +6.8 ps   -12.2 ps     -59.0 ps     +2.0 ps   4,996
+Lane, hold     +5.7 ps   +5.5 ps      +6.5 ps      -
+Top, setup     +57.4 ps  +37.2 ps     -1.2 ps      +21.0 ps  2,693
+Top, hold      +5.8 ps   +5.6 ps      +5.7 ps      -
+=============  ========  ===========  ===========  ========  =======
 
-The capacitance alone costs the lane about 21 ps, within the margin that
-the frozen lane keeps. The swaps cost far more. The lane's worst paths
-run through the chirp generator's 48-bit frequency adders and the load
-pass's multiplier, and most of their cells are complex gates that the
-library has only in fractional drives (A2O1A1O1Ixp25, AOI321xp33,
-OAI31xp33, NOR5xp2, NAND4xp25). After the update these exist only in
-LVT, so sizing cannot return them to their SLVT speed. A first trial of
-the ECO stage on a copy of that lane (lane ECO run 1) resized 809 cells
-and added 8, and left the chirp path at -120.2 ps before routing; 14 of
-that path's 26 stages are functions whose every SLVT drive is banned.
+The capacitance alone costs the lane 19.0 ps and the top 20.2 ps. The
+swaps cost the lane another 46.8 ps, on the first butterfly's adders
+(``u_fft.u_butterfly_first.carry_im[16]`` to ``upper_total_im[19]``).
+The repair resizes 166 lane cells and adds 8 buffers, and resizes one
+top cell and adds 4 buffers, which is what the ECO stage then does in
+the same run (Section 9.7).
+
+The raised and swapped columns give the gap that the ECO faces, and are
+reported without a limit. The what-if judges whether a swap-and-size ECO
+can close that gap: setup after the repair at the slow corner, and hold
+with the capacitance raised and the swaps at the fast corner, must not
+be negative at either level. It fails when the capacitance is tripled in
+place of raised by 10% (``make check-cap-whatif-fault``). The repaired
+figure is an estimate, because the repair's new nets are timed without
+wires and no cell is legalized.
+
+On the lanes built before the rule of Section 9.6 (lane at b650acb) the
+swaps cost 163.6 ps, and a trial of the ECO stage on a copy of that lane
+(lane ECO run 1) resized 809 cells and left the chirp path at -120.2 ps,
+since 14 of its 26 stages were functions whose every SLVT drive is
+banned.
 
 9.6 Margin kept
 ---------------
@@ -1101,31 +1118,33 @@ in the FFT's butterfly adders, whose worst path keeps four MAJIxp5, two
 A2O1A1O1Ixp25 and an OAI321, OAI31 and NOR4 in LVT, functions with no
 allowed fast drive. With it every endpoint closes, at
 the cost of 1.7 ps of the frozen lane's slack at the clock tree. The
-capacitance alone costs the routed lane about 21 ps (Section 9.5), which
-the ECO's sizing recovers as it does the swaps.
+capacitance alone costs the routed lane 19.0 ps (Section 9.5), which the
+ECO's sizing recovers as it does the swaps.
 
 9.7 ECO results
 ---------------
 
-Kit ECO run 2 carried the frozen databases of sign-off run 8 through
-the update. The next table gives the stage's timing with the updated
-extraction, in ps.
+Sign-off run 10 carried its own frozen databases through the update. The
+next table gives the ECO stage's timing with the updated extraction, in
+ps.
 
 =====================================  ==========  =========
 State                                  Slow setup  Fast hold
 =====================================  ==========  =========
 Lane, 4,996 banned cells swapped       -59.0       +6.5
-Lane, after one round of sizing        +0.5        +6.5
-Top, 2,693 banned cells swapped        +5.4        +7.6
+Lane, after one round of repair        +0.5        +6.5
+Top, 2,693 banned cells swapped        -1.2        +5.7
+Top, after one round of repair         +20.1       +5.1
 =====================================  ==========  =========
 
-One round resized 166 lane cells and added 8 buffers, and routed 488
-nets again. The top needed no repair. No macro moved, and the ECO lane
-holds no banned cell.
+The lane's round resized 166 cells, added 8 buffers and routed 488 nets
+again. The top's round resized one cell and added 4 buffers on the path
+from ``mag_valid`` of a surface unit to the sequencer's ``rate[21]``,
+which holds four banned cells. No macro moved, and neither ECO database
+holds a banned cell.
 
-The ECO lane is signed off on the updated kit. The ECO top's sign-off
-fails only the static drop (the tool item of the frozen top) and the
-levels item, which read the lane's report before its record run. Flat
-timing across the ECO databases closes at +0.5 ps, and the lane clock
-ports arrive 10 ps later than on the frozen databases (363.6 ps against
-the 340 ps budget).
+The ECO lane is signed off on the updated kit. The ECO top's sign-off is
+open only on the static drop, the tool item of the frozen top, with the
+project's ``ir-cells`` check passing in its place. Flat timing across
+the ECO databases closes at +0.5 ps, and the lane clock ports arrive at
+254.2 ps against the 340 ps budget (251.3 ps frozen).

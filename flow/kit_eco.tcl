@@ -387,13 +387,9 @@ timing_reports before
 # Repair rounds
 # ----------------------------------------------------------------------
 
-# Margins in ps and percent, as the repair stage takes them on the routed
-# database. KIT_ECO_ROUNDS caps the rounds below four, for trial runs.
+# The margins stand in flow/settings.tcl, since the kit what-if repairs
+# with them too. KIT_ECO_ROUNDS caps the rounds below four, for trial runs.
 set eco_rounds        [expr {[info exists ::env(KIT_ECO_ROUNDS)] ? min(4, $::env(KIT_ECO_ROUNDS)) : 4}]
-set eco_setup_margin  5
-set eco_hold_margin   5
-set eco_slew_margin   10
-set eco_cap_margin    10
 set eco_hold_buffers  2
 
 # Fill and taps are left out, so that the counts hold logic cells only.

@@ -288,3 +288,14 @@ set scan_row_height 2.7
 # Legalization may move a cell far enough to leave a plain channel between
 # macros, in um.
 set place_max_displacement {100 100}
+
+# ----------------------------------------------------------------------
+# Kit ECO
+# ----------------------------------------------------------------------
+
+# Repair margins in ps and percent, as the repair stage takes them on the
+# routed database
+set eco_setup_margin  5
+set eco_hold_margin   5
+set eco_slew_margin   10
+set eco_cap_margin    10

@@ -9,8 +9,8 @@ set corner  [setting CHECK_CORNER]
 set variant [setting CHECK_VARIANT]
 set out     [setting CHECK_OUT]
 set tags    {slow SS fast FF}
-if {$variant ni {base raised kit}} {
-  error "CHECK_VARIANT must be base, raised or kit, not '$variant'"
+if {$variant ni {base raised kit repaired}} {
+  error "CHECK_VARIANT must be base, raised, kit or repaired, not '$variant'"
 }
 
 # ----------------------------------------------------------------------
@@ -59,7 +59,7 @@ proc banned_instances {} {
 # parasitics of the nets on a swapped cell.
 set banned [banned_instances]
 set swapped 0
-if {$variant eq "kit"} {
+if {$variant in {kit repaired}} {
   foreach inst $banned {
     set master [$inst getMaster]
     set twin_name [dict get $twins [$master getName]]
@@ -99,21 +99,9 @@ proc is_routed {} {
   return 0
 }
 
-# A routed database is extracted with the platform's rules or with their
-# raised copy. A placed one has no wires to extract, so its placement
-# estimate gets the wire capacitance raised on every layer, which
-# overstates the change where M1, M6 and M7 carry wire.
-set raised [expr {$variant in {raised kit}}]
-set raise [expr {$raised ? [setting CHECK_CAP_SCALE] : 1.0}]
-set routed [is_routed]
-if {$routed} {
-  set rules [expr {$raised ? [input_file CHECK_RAISED_RULES] : "$platform_dir/rcx_patterns.rules"}]
-  extract_parasitics -ext_model_file $rules
-  write_spef $out/$level.spef
-  read_spef $out/$level.spef
-} else {
-  source $platform_dir/setRC.tcl
-  set stream [open $platform_dir/setRC.tcl]
+proc set_raised_wire_rc {raise} {
+  source $::platform_dir/setRC.tcl
+  set stream [open $::platform_dir/setRC.tcl]
   set found 0
   foreach line [split [read $stream] \n] {
     if {[regexp {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)} $line -> kind ohms farads]} {
@@ -125,6 +113,22 @@ if {$routed} {
   if {$found != 2} {
     error "setRC.tcl: expected a signal and a clock set_wire_rc, found $found"
   }
+}
+
+# A routed database is extracted with the platform's rules or with their
+# raised copy. A placed one has no wires to extract, so its placement
+# estimate gets the wire capacitance raised on every layer, which
+# overstates the change where M1, M6 and M7 carry wire.
+set raised [expr {$variant in {raised kit repaired}}]
+set raise [expr {$raised ? [setting CHECK_CAP_SCALE] : 1.0}]
+set routed [is_routed]
+if {$routed} {
+  set rules [expr {$raised ? [input_file CHECK_RAISED_RULES] : "$platform_dir/rcx_patterns.rules"}]
+  extract_parasitics -ext_model_file $rules
+  write_spef $out/$level.spef
+  read_spef $out/$level.spef
+} else {
+  set_raised_wire_rc $raise
   estimate_parasitics -placement
 }
 
@@ -142,6 +146,44 @@ if {$::clock_tree_built} {
 # swapped cells' nets included.
 set partial_drivers [expr {$routed ? [require_annotation] : 0}]
 
+# ----------------------------------------------------------------------
+# Swap-and-size repair
+# ----------------------------------------------------------------------
+
+# The repaired variant runs the kit ECO stage's repair steps on the
+# swapped level, with its margins and dont-use list, before any
+# legalization or routing: sizing alone, then sizing with buffers.
+set resized 0
+set buffers 0
+if {$variant eq "repaired"} {
+  set masters_before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+
+  # The resizer limits a buffered wire's length by the wire RC, which the
+  # extracted level does not set. New nets are timed without wires.
+  set_raised_wire_rc $raise
+  set_dont_use [concat $dont_use_layout [dict keys $twins]]
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 \
+    -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 \
+    -skip_pin_swap -skip_buffer_removal
+
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      incr buffers
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+  if {[llength [banned_instances]] > 0} {
+    error "the repair used a banned cell"
+  }
+}
+
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup_paths.txt
 report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold_paths.txt
 
@@ -155,6 +197,8 @@ result_line $results method_extracted $routed
 result_line $results capacitance_scale $raise
 result_line $results banned_present [llength $banned]
 result_line $results banned_swapped $swapped
+result_line $results repair_resized $resized
+result_line $results repair_buffers $buffers
 result_line $results partial_drivers $partial_drivers
 result_line $results complete 1
 close $results

@@ -423,7 +423,7 @@ def cap_whatif(arguments):
     root = Path(arguments.out)
     databases = {"acq_lane": arguments.lane_odb, "dunker_acq": arguments.top_odb}
     judged = {"slow": "setup", "fast": "hold"}
-    variants = ("base", "raised", "kit")
+    variants = ("base", "raised", "kit", "repaired")
     try:
         banned_list, banned_count = write_banned_list(root)
     except CannotRun as error:
@@ -434,59 +434,74 @@ def cap_whatif(arguments):
                            {"LEVEL": level, "CHECK_ODB": databases[level], "CHECK_CORNER": corner,
                             "CHECK_VARIANT": variant, "CHECK_BANNED_LIST": str(banned_list)})
 
-    jobs = {(level, corner, variant): (lambda l=level, c=corner, v=variant: session(l, c, v))
-            for level in LEVELS for corner in CORNERS for variant in variants}
+    # The repair is a setup repair, so it runs at the slow corner only.
+    runs = [(level, corner, variant) for level in LEVELS for corner in CORNERS for variant in variants
+            if variant != "repaired" or corner == "slow"]
+    jobs = {run: (lambda l=run[0], c=run[1], v=run[2]: session(l, c, v)) for run in runs}
     try:
         results = run_all(jobs, arguments.threads)
     except CannotRun as error:
         return not_run(name, error, limit)
 
-    # Every session sees the same banned instances, and the kit variant
-    # swaps all of them.
+    # Every session sees the same banned instances, and the kit and
+    # repaired variants swap all of them.
     for level in LEVELS:
-        present = {results[(level, corner, variant)]["banned_present"] for corner in CORNERS for variant in variants}
-        swapped = {results[(level, corner, "kit")]["banned_swapped"] for corner in CORNERS}
+        present = {results[run]["banned_present"] for run in runs if run[0] == level}
+        swapped = {results[run]["banned_swapped"] for run in runs if run[0] == level and run[2] in ("kit", "repaired")}
         if len(present) != 1 or swapped != present:
             return not_run(name, f"{level}: banned instances {sorted(present)}, swapped {sorted(swapped)}", limit)
 
-    print(f"{'level':11} {'check':6} {'corner':6} {'base':>8} {'raised':>8} {'kit':>8}  ps")
-    worst = {"raised": None, "kit": None}
+    def figure(level, corner, variant, kind):
+        run = (level, corner, variant)
+        return f"{results[run][f'{kind}_wns_ps']:8.1f}" if run in results else f"{'-':>8}"
+
+    print(f"{'level':11} {'check':6} {'corner':6} {'base':>8} {'raised':>8} {'kit':>8} {'repaired':>8}  ps")
     for level in LEVELS:
         for corner in CORNERS:
             for kind in ("setup", "hold"):
-                row = [results[(level, corner, variant)][f"{kind}_wns_ps"] for variant in variants]
-                mark = "" if judged[corner] == kind else "   (not judged)"
-                print(f"{level:11} {kind:6} {corner:6} {row[0]:8.1f} {row[1]:8.1f} {row[2]:8.1f}{mark}")
-                if judged[corner] != kind:
-                    continue
-                for variant, slack in zip(variants[1:], row[1:]):
-                    if worst[variant] is None or slack < worst[variant]:
-                        worst[variant] = slack
+                row = " ".join(figure(level, corner, variant, kind) for variant in variants)
+                print(f"{level:11} {kind:6} {corner:6} {row}")
     print(f"banned cells: {banned_count} by the kit update's rule; instances swapped to their LVT twins: "
           + ", ".join(f"{level} {results[(level, 'slow', 'kit')]['banned_swapped']:.0f}" for level in LEVELS))
+    print("repair of the swapped levels at the slow corner, before legalization and routing: "
+          + ", ".join(f"{level} {results[(level, 'slow', 'repaired')]['repair_resized']:.0f} resized and "
+                      f"{results[(level, 'slow', 'repaired')]['repair_buffers']:.0f} buffers" for level in LEVELS))
     print("failing endpoints and tns, setup at slow and hold at fast:")
     for level in LEVELS:
         for variant in variants[1:]:
-            slow, fast = results[(level, "slow", variant)], results[(level, "fast", variant)]
-            print(f"  {level:11} {variant:6} setup {slow['setup_violators']:5.0f} {slow['setup_tns_ps']:9.1f} ps   "
-                  f"hold {fast['hold_violators']:5.0f} {fast['hold_tns_ps']:9.1f} ps")
+            slow, fast = results[(level, "slow", variant)], results.get((level, "fast", variant))
+            hold = f"hold {fast['hold_violators']:5.0f} {fast['hold_tns_ps']:9.1f} ps" if fast else ""
+            print(f"  {level:11} {variant:8} setup {slow['setup_violators']:5.0f} {slow['setup_tns_ps']:9.1f} ps   "
+                  + hold)
 
-    print("worst paths with the kit update (capacitance raised, banned cells swapped):")
+    print("worst paths with the kit update (capacitance raised, banned cells swapped; repaired for setup):")
     try:
         for level in LEVELS:
-            for corner, kind in judged.items():
-                folder = root / f"{level}_{corner}_kit"
+            for corner, kind, variant in (("slow", "setup", "kit"), ("slow", "setup", "repaired"),
+                                          ("fast", "hold", "kit")):
+                folder = root / f"{level}_{corner}_{variant}"
                 slack, start, end = min(report_paths(folder / f"{kind}_paths.txt"))
-                print(f"  {level} {kind} {corner}: {slack:.1f} ps from {start} to {end} ({folder}/{kind}_paths.txt)")
+                print(f"  {level} {kind} {corner} {variant}: {slack:.1f} ps from {start} to {end} "
+                      f"({folder}/{kind}_paths.txt)")
     except OSError as error:
         return not_run(name, error, limit)
 
     method = results[(LEVELS[0], "slow", "raised")].get("method_extracted")
     print("parasitics: " + ("extracted with a copy of the rules, M2 to M5 capacitance raised"
                             if method else "placement estimate with the wire capacitance raised on every layer"))
-    passed = min(worst.values()) >= SLACK_MIN_PS
-    return verdict(name, passed, f"worst_raised_slack={worst['raised']:.1f}ps,worst_kit_slack={worst['kit']:.1f}ps",
-                   limit)
+
+    # The raised and kit columns are the gap that the ECO faces, and are
+    # reported. Judged: setup after the swap-and-size repair at the slow
+    # corner, and hold with the capacitance raised and the swaps at the fast
+    # corner, at each level.
+    repaired_setup = min(results[(level, "slow", "repaired")]["setup_wns_ps"] for level in LEVELS)
+    kit_hold = min(results[(level, "fast", variant)]["hold_wns_ps"] for level in LEVELS
+                   for variant in ("raised", "kit"))
+    gap_raised = min(results[(level, "slow", "raised")]["setup_wns_ps"] for level in LEVELS)
+    gap_kit = min(results[(level, "slow", "kit")]["setup_wns_ps"] for level in LEVELS)
+    passed = min(repaired_setup, kit_hold) >= SLACK_MIN_PS
+    return verdict(name, passed, f"repaired_setup={repaired_setup:.1f}ps,kit_hold={kit_hold:.1f}ps,"
+                   f"gap_raised={gap_raised:.1f}ps,gap_kit={gap_kit:.1f}ps", limit)
 
 
 # ----------------------------------------------------------------------

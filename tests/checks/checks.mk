@@ -236,7 +236,7 @@ check-ir-cells-fault:
 check-cap-whatif-fault: $(CHECK_SEQ_LIBS) $(CHECKS_DIR)/rules/raised_3.0.rules
 	$(call expect_failure,env CHECK_CAP_SCALE=3.0 CHECK_RAISED_RULES=$(CHECKS_DIR)/rules/raised_3.0.rules \
 	  $(CHECKS_RUN) cap-whatif --out $(FAULT_DIR)/cap_whatif --threads $(CHECKS_THREADS) \
-	  --lane-odb $(CHECK_LANE_ODB) --top-odb $(CHECK_TOP_ODB),cap-whatif,^CHECK cap-whatif FAIL worst_raised_slack=)
+	  --lane-odb $(CHECK_LANE_ODB) --top-odb $(CHECK_TOP_ODB),cap-whatif,^CHECK cap-whatif FAIL repaired_setup=)
 
 # Copies of both netlists with every banned instance swapped to its twin
 # must pass. The lane's copy with one instance planted back, a missing

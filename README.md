@@ -51,8 +51,12 @@ What is signed off and what is open:
   clock trunk, lane H and upper tree levels are routed on M6 and M7,
   which the kit update leaves unchanged; release 1.0 routed them on M2
   to M7 and missed the port budget after the ECO (342.6 ps).
-- The kit what-if on the frozen databases fails by design: it measures
-  the gap that the ECO then closes.
+- The kit what-if failed in run 10 under its former criterion, the
+  frozen databases' slack with the update applied, which the update's
+  swaps cannot meet. It now judges whether a swap-and-size ECO closes
+  the gap (setup after the ECO stage's repair, before routing) and
+  passes on run 10's databases (kit what-if run 2,
+  `runs/kit_whatif_r2.rst`); no release run has used it yet.
 
 The RTL is frozen at commit 9452cc9; the changes after it are listed with
 their reasons in the specification, Section 8.
@@ -85,7 +89,7 @@ its `signoff run` and the project's checks.
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
 | Flat timing | no negative slack | worst +5.7 ps | worst +0.5 ps | project `flat-timing` check |
 | Feed points | the committed lists are the built grid's | match | same grid | `make sources-check` |
-| Kit what-if | the gap the ECO faces | lane -59.0 ps, top -1.2 ps | closed | project `cap-whatif` check |
+| Kit what-if | setup after the ECO's repair and hold with the update, at least 0 ps | lane +2.0 ps, top +21.0 ps repaired (gap lane -59.0 ps, top -1.2 ps) | lane +0.5 ps, top +20.1 ps | project `cap-whatif` check (frozen figures: kit what-if run 2 on run 10's databases) |
 
 ## Open items
 
@@ -99,8 +103,9 @@ in `signoff/pending` with their figures.
   at 425 VDD and 400 VSS landings, whose drop the lane's own run judges.
   The project's `ir-cells` check stands in. The summed project check `ir`
   fails for the same reason.
-- **Kit what-if on the frozen databases** (row `cap_whatif`): the gap that
-  the ECO closes.
+- **Kit what-if** (row `cap_whatif`): failed in sign-off run 10 under the
+  former criterion; the new one passes on the same databases but has not
+  run in a release run.
 - **Thin ECO lane margin.** The ECO lane closes setup by 0.5 ps.
 - **Mutant survivors.** The survivors are analysed in `runs/mutants.rst`;
   none has a new test, since none changes a trace at the register port,

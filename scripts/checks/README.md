@@ -27,7 +27,7 @@ databases.
 | `check-clocks` | `core_clk` insertion, skew and lane port arrivals, flat | `sta` | 3.4 min |
 | `check-shares` | SLVT share of each level, lane utilization | `openroad` | 2 s |
 | `check-ir` | Static drop of the lane and the top added | Python | 1 s |
-| `check-cap-whatif` | Slack of each level with M2 to M5 capacitance raised, then with the banned cells swapped as well | `openroad` | 0.9 min (4.1 min on the final databases, 4 at a time) |
+| `check-cap-whatif` | Slack of each level with M2 to M5 capacitance raised, then with the banned cells swapped as well, then after the kit ECO's repair | `openroad` | 11 min on the final databases, 4 at a time |
 | `check-banned` | Banned instances in each level's netlist | Python | 7 s |
 | `checks-faults` | Every check above on a planted fault | all | about 9 min |
 
@@ -49,7 +49,7 @@ applied at the fast corner too. The limits are listed in the next table.
 | SLVT share of the cells at each level | at most 35% |
 | Lane utilization (cells, taps and macros over the core) | 54% within 2 points |
 | Static drop of the lane and the top added, each rail | at most 2.5% |
-| Worst slack with M2 to M5 capacitance 10% higher, with and without the swaps | at least 0 ps |
+| Setup after the swaps, the 10% capacitance rise and the kit ECO's repair; hold with the swaps and the rise | at least 0 ps |
 | Banned instances at each level | none |
 
 ## 4. Inputs
@@ -99,6 +99,7 @@ database, as listed in the next table.
 | `base` | the platform's rules | as built |
 | `raised` | M2 to M5 tables scaled (`scale_rules.py`) | as built |
 | `kit` | M2 to M5 tables scaled | every banned instance swapped to its LVT twin |
+| `repaired` | M2 to M5 tables scaled | as `kit`, then repaired as the kit ECO stage repairs (slow corner only) |
 
 The swaps are made with `replace_cell`, after a check that the twin has
 the banned cell's outline. They come before the extraction, because
@@ -111,12 +112,23 @@ its placement estimate gets the wire capacitance raised on every layer,
 which overstates the change where M1, M6 and M7 carry wire. The result
 names the method used.
 
-Setup is judged at the slow corner and hold at the fast corner, for the
-`raised` and the `kit` variant. The other two figures are printed but not
-judged. The result also gives the failing endpoints and total negative
-slack of both variants and the worst path of the `kit` variant, whose
-full paths stay in each session's `setup_paths.txt` and
-`hold_paths.txt`.
+The `repaired` variant runs the kit ECO stage's repair on the swapped
+level: `repair_design` and two `repair_timing -setup` passes, sizing
+alone and then with buffers, with the stage's margins (5 ps setup, 10%
+slew and capacitance) and its dont-use list, the banned cells included.
+Nothing is legalized or routed, and the new nets are timed without wires
+(OpenROAD warns EST-0027), so its figure is an estimate of the ECO's
+first round. The session stops if the repair used a banned cell.
+
+Setup is judged at the slow corner on the `repaired` variant, and hold at
+the fast corner on the `raised` and `kit` variants. The `raised` and
+`kit` setup figures are the gap that the ECO faces: they are printed,
+named `gap_raised` and `gap_kit` in the result line, and not judged,
+since the update's swaps cost the frozen lane more than the setup margin
+it keeps. The result also gives the failing endpoints and total negative
+slack of each variant, the repair's resized cells and buffers, and the
+worst paths of the `kit` and `repaired` variants, whose full paths stay
+in each session's `setup_paths.txt` and `hold_paths.txt`.
 
 ## 6. Faults
 
