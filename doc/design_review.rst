@@ -129,25 +129,24 @@ The findings of the first review are listed in the next table.
      - Minor
      - The top's M6 pitch and offset over the lanes are fixed, and the
        lane's drop analysis is fed at those landing points.
-     - The lane's sign-off drop run at commit b650acb (lane routing run
-       5 with its repair run 2), fed at the landing points, reads 0.489%
-       on VDD and 0.617% on VSS against 0.8%, a pass. The top's share is
-       read by the project's ``ir-cells`` check on the top's sign-off at
-       commit 693da75 (top routing run 6). The top's own cells drop
-       1.90% on VDD and 2.17% on VSS against 1.7%, and 2.79% with the
-       lane's 0.617% added against 2.5%. Both top figures miss.
+     - The lane's sign-off drop run in sign-off run 10, fed at the
+       landing points, reads 0.554% on the worst rail against 0.8%. The
+       top's share is read by the project's ``ir-cells`` check on the
+       top's sign-off in the same run: the top's own cells drop 1.495%
+       against 1.7%, and 2.049% with the lane's drop added against 2.5%.
+       All three pass. At commit 693da75 (top routing run 6) the top had
+       read 2.17% and 2.79%, before the bump array was derived again.
    * - R14
      - The insertion split left no room for the lane port driver and the
        kit update.
      - Minor
      - 340 ps to a lane clock port including its driver, 210 ps in a lane,
        50 ps kept.
-     - The project's ``clocks`` check on the signed-off netlists of lane
-       routing run 5 and top routing run 6, at the slow corner: at most
-       303.4 ps to a lane clock port against 340 ps, at most 206.9 ps
-       inside a lane against 210 ps, and 526.4 ps of insertion against
-       600 ps. All three pass, the figure inside the lane with 3.1 ps to
-       spare.
+     - The project's ``clocks`` check in sign-off run 10, at the slow
+       corner: 251.3 ps to a lane clock port against 340 ps (254.2 ps
+       after the kit ECO), 196.1 ps inside a lane against 210 ps (200.3
+       ps), and 464.9 ps of insertion against 600 ps (468.6 ps). All
+       pass on both databases.
    * - R15
      - Adding 3 mW to every SRAM counted the Liberty's own power twice.
      - Minor
@@ -157,9 +156,8 @@ The findings of the first review are listed in the next table.
        each and the two tables 3.09 and 3.11 mW; the top's ten SRAMs
        draw 3.09 mW each. The lane's configuration therefore adds
        1.05 mW to each bank and nothing to any other macro. Until that
-       commit neither configuration added any, so the drop figures of
-       R13 lacked about 8 mW a lane. The lane's next sign-off drop run
-       covers it.
+       commit neither configuration added any. Every later sign-off run
+       carries the addition, the drop figures of R13 included.
 
 3. Second review
 ================

@@ -25,8 +25,8 @@ that every lane's port edge faces the spine. The west lanes stand 5.40 um
 from the west edge (the 2.16 um core margin and a 3.24 um strip of port
 buffers), the east lanes mirror them, the lanes are 7.02 um apart north
 to south, and the south lanes sit above a 10.26 um band that carries the
-clock trunk. At the workload the top with its four lanes draws 239.0 mW
-and one lane 49.7 mW after the kit-update ECO (sign-off run 10 at 4efbc28,
+clock trunk. At the workload the top with its four lanes draws 238.75 mW
+and one lane 49.70 mW after the kit-update ECO (sign-off run 10 at 4efbc28,
 release 1.1). The lane is signed off before and after the ECO; the top
 is open on its static drop, a tool item with its stand-in passing
 (Section 10).
@@ -96,7 +96,8 @@ Section 7.6). Six BUFx12f buffers 75 um apart carry ``core_clk`` from its
 pin along the south band and up the centre gap, and an H of the flow's
 own feeds the four lane clock ports from the trunk's end. The lane's
 clock port arrivals and its own latency are given in the next table,
-from the same run. The ``smp_clk`` and ``reg_clk`` figures are OpenSTA's
+from the ECO databases of the same run and the ECO lane's slow timing
+view. The ``smp_clk`` and ``reg_clk`` figures are OpenSTA's
 ``report_clock_latency``, which the same check writes: the latest late
 and the spread from earliest early to latest late arrival, 5% derates
 included, where the ``core_clk`` figures take the middle of early and
@@ -280,8 +281,7 @@ acq_lane    VSS   M5     400    16 rows of M6 landings on 25 M5 straps
 
 The static drop limit of 2.5% a rail is shared as 0.8% inside a lane and
 1.7% in the top, because the drops add (the specification, Section 7.3).
-The measured drops are given in the next table. The drop run at a39e993
-ran on the databases of sign-off run 6.
+The measured drops are given in the next table.
 
 ==================================  =====  ==========================  ==========================
 Level and figure                    Limit  Measured                    Run
@@ -296,7 +296,8 @@ Top, own cells, probe               1.7%   8.73 mV VDD, 8.42 mV VSS    Top trial
 Top, own cells, old 11 by 9 array   1.7%   2.17% worst rail            Top rebuild run 6
 ==================================  =====  ==========================  ==========================
 
-The sign-off drop analysis draws each lane's whole current (49.9 mW) at
+The sign-off drop analysis draws each lane's whole current (49.4 mW in
+sign-off run 10) at
 one node of the top's grid, where the top's worst figures stand. The
 ``ir-cells`` check reads the same run without the lane nodes, and the
 lane's own run judges the drop from its landings.
@@ -375,8 +376,7 @@ that have an SLVT drive of x1 or more, which leaves out 40 cells (the
 specification, Section 9.6). Every level built since sign-off run 8 has
 the rule, and its ECO closes in one round. The what-if now runs the ECO
 stage's repair on the frozen databases and judges the result, so a
-frozen level that a swap-and-size ECO cannot close fails the what-if
-before the ECO runs.
+frozen level that a swap-and-size ECO cannot close fails the what-if.
 
 9. Hand-off views
 =================

@@ -538,11 +538,11 @@ on 5,601.7 um2 of scan netlist, which less the planned hold buffers is
 first outline had taken timing repair at 16%, the middle of the 8 to 24%
 seen on ASAP7, and its lane read 51.1% and then 51.7% when routed.
 
-The routed lane on this outline reads 53.7% (6,244.4 um2 of cells,
-123.7 um2 of taps and 6,320.2 um2 of macros on 23,627.7 um2 of core),
-inside the window of 52 to 56% that the project's ``shares`` check holds
-it to, and meets setup by 18.0 ps and hold by 8.6 ps with no repair after
-routing. The kit update's swaps add to this figure. An earlier trial of a
+The routed lane on this outline read 53.7% in lane routing run 5
+(6,244.4 um2 of cells, 123.7 um2 of taps and 6,320.2 um2 of macros on
+23,627.7 um2 of core), inside the window of 52 to 56% that the project's
+``shares`` check holds it to. The signed-off lane of sign-off run 10
+reads 53.8%, both frozen and after the ECO. The kit update's swaps add to this figure. An earlier trial of a
 54% outline had missed setup by 47.1 ps at global route on the fan-out of
 the FFT's direction register across both butterflies; the butterflies
 now take registered copies of it (Section 8), and the same global route
@@ -593,7 +593,7 @@ lane's share. M8 and M9 carry a mesh fed at the flip-chip bump sites.
 
 The plan estimated 26,000 cells a lane and 18,000 for the top's own
 logic, about 122,000 cells in all beside the 50 SRAM macros. The
-synthesized design holds 210,967 cells, 1.73 times that. The next table
+synthesized design holds 211,060 cells, 1.73 times that. The next table
 gives the standard cells of each unit at synthesis, macros left out,
 against the estimates.
 
@@ -614,7 +614,7 @@ lane   FFT engine without its butterflies                4,332
 lane   FFT butterflies, two (6,723 and 6,633)            13,356
 lane   Working buffers A and B                           1,524
 lane   Sum of the units                                  52,284
-lane   Lane, flattened                                   47,002    26,000
+lane   Lane, flattened                                   47,025    26,000
 top    Reset control and top level                       60
 top    Register port bridge                              681
 top    Register file                                     2,640
@@ -629,15 +629,16 @@ top    Reference broadcast                               5,530
 top    Surface units, four                               5,867
 top    Search core, other logic                          435
 top    Sum of the units                                  24,770
-top    Top, flattened                                    22,959    18,000
-both   Four lanes and the top, flattened                 210,967   122,000
+top    Top, flattened                                    22,960    18,000
+both   Four lanes and the top, flattened                 211,060   122,000
 =====  ================================================  ========  ========
 
 The flattened counts are those of the flow's synthesis (``make synth``,
-which runs ``flow/synth.tcl`` at the slow corner) with the flow settings
-of commit d77dc96, whose dont-use list leaves out A2O1A1Ixp33. That
-synthesis flattens the design, so the units are counted in a second run
-of the same script in which the frontend keeps the hierarchy and every
+which runs ``flow/synth.tcl`` at the slow corner) in sign-off run 10
+(commit 4efbc28). The units were counted with the flow settings of
+commit d77dc96, before the rule of Section 9.6, when the flattened lane
+held 47,002 cells and the top 22,959. That synthesis flattens the
+design, so the units are counted in a second run of the same script in which the frontend keeps the hierarchy and every
 unit carries the ``keep_hierarchy`` attribute, each unit being flattened
 inside. Its sum lies 11.2% above the flattened lane and 7.9% above the
 flattened top, mostly in inverters and buffers at the unit ports, which
@@ -786,13 +787,14 @@ Spreading drop, I R_s (ln(R/r) - 1/2) / 2 pi  2.9 mV (0.41%)
 With the previous array, 50 VDD and 49 VSS bumps with one VSS strap under
 each VSS pad (feed radius about 2 um), the same formula gives 3.8 mV on
 VDD and 5.4 mV on VSS. Below the mesh the drop depends on the local
-current and not on the array. In the previous run the top's own cells
+current and not on the array. In top rebuild run 6 the top's own cells
 dropped at most 8.3 mV at the reference multipliers in the centre column,
 which lie 30 um from the nearest bump of each rail, against up to
 15.2 mV at the east edge strip, 13 um beyond the last bump column and fed
 only through M6 across a lane. With the array and strips above, the top's
 own cells are expected to drop about 8 mV (1.2%), against their share of
-1.7%.
+1.7%. Sign-off run 10 measured 1.495% on the worst rail, with the top at
+237.65 mW where this estimate took 204.6 mW.
 
 7.8 Hold at the SRAM inputs
 ---------------------------
@@ -1080,9 +1082,9 @@ banned.
 9.6 Margin kept
 ---------------
 
-The frozen lane keeps routing room for the ECO: at its global route the
-router uses 39.8% of M2, 48.5% of M3, 14.5% of M4 and 11.8% of M5, after
-the 25% it keeps back on every layer.
+The frozen lane keeps routing room for the ECO: at its global route in
+lane routing run 6 the router used 39.8% of M2, 48.5% of M3, 14.5% of
+M4 and 11.8% of M5, after the 25% it keeps back on every layer.
 
 It keeps setup margin by a rule on threshold voltage rather than by
 slack. SLVT is used only in functions that the library gives an SLVT

@@ -18,8 +18,8 @@ measures that directly: a fourth variant, ``repaired``, runs the kit ECO
 stage's repair on the swapped level at the slow corner (``repair_design``
 with 10% slew and capacitance margins, ``repair_timing -setup`` with a
 5 ps margin sizing alone and then with buffers, the banned cells on the
-dont-use list) and judges its setup slack, with hold judged on the
-swapped level at the fast corner. The raised and swapped setup figures
+dont-use list) and judges its setup slack, with hold judged at the fast
+corner with the capacitance raised, with and without the swaps. The raised and swapped setup figures
 are still printed as the gap.
 
 The run used the working tree after commit cd35b8c, with
@@ -36,6 +36,7 @@ Figures
    acq_lane    hold   fast        5.7      5.5      6.5        -
    dunker_acq  setup  slow       57.4     37.2     -1.2     21.0
    dunker_acq  hold   fast        5.8      5.6      5.7        -
+   banned cells: 71 by the kit update's rule; instances swapped to their LVT twins: acq_lane 4996, dunker_acq 2693
    repair of the swapped levels at the slow corner, before legalization and routing: acq_lane 166 resized and 8 buffers, dunker_acq 1 resized and 4 buffers
    acq_lane setup slow repaired: 2.0 ps from u_fft.u_butterfly_first.inverse_lower_im to u_fft.u_butterfly_first.lower_total_im[20]
    dunker_acq setup slow repaired: 21.0 ps from u_search.u_reference_broadcast.g_multiplier[1].kernel_imag[3] to u_search.u_reference_broadcast.partial[107]

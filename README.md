@@ -135,7 +135,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | The continuous-integration steps (`scripts/ci_steps.sh`), also run by `.ci/run` |
-| `make signoff` | Both levels to GDS, the kit update and the ECO of both levels, `signoff run` at the four configurations, the project's own checks on the frozen and the ECO databases, and the hand-off folder (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq acq_lane_eco dunker_acq_eco"` records those configurations' figures); about five hours from an empty build folder |
+| `make signoff` | Both levels to GDS, the kit update and the ECO of both levels, `signoff run` at the four configurations, the project's own checks on the frozen and the ECO databases, and the hand-off folder (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq acq_lane_eco dunker_acq_eco"` records those configurations' figures); 4 h 35 min from an empty build folder in sign-off run 10 |
 | `make model-check` | Reference-model checks, among them the bank-schedule walk |
 | `make cases` | Regenerates the testbench vectors and fails if they differ from the commit |
 | `make unit` | Unit tests of the FFT engine, the lane, the top shell and the search core |

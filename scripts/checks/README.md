@@ -10,7 +10,8 @@
 These checks cover what the sign-off tool leaves out for a design with
 hardened lanes: timing across the lane boundary, the clock tree measured
 flat through the lanes, the SLVT share and lane utilization from the
-databases, the static drop of the two levels added together, the cells
+databases, the static drop of the two levels added together, the top's
+own cells' drop without the lanes' single nodes, the cells
 that the kit update bans, and the effect of the kit update on slack.
 Each prints one line, `CHECK NAME PASS|FAIL FIGURE LIMIT`, and exits
 non-zero when it fails or cannot run.
@@ -27,9 +28,10 @@ databases.
 | `check-clocks` | `core_clk` insertion, skew and lane port arrivals, flat | `sta` | 3.4 min |
 | `check-shares` | SLVT share of each level, lane utilization | `openroad` | 2 s |
 | `check-ir` | Static drop of the lane and the top added | Python | 1 s |
+| `check-ir-cells` | Drop of the top's own cells in the top's sign-off drop run, the lane instances' nodes left out, and its sum with the lane's drop | Python | 1 s |
 | `check-cap-whatif` | Slack of each level with M2 to M5 capacitance raised, then with the banned cells swapped as well, then after the kit ECO's repair | `openroad` | 11 min on the final databases, 4 at a time |
 | `check-banned` | Banned instances in each level's netlist | Python | 7 s |
-| `checks-faults` | Every check above on a planted fault | all | about 9 min |
+| `checks-faults` | Every check above on a planted fault | all | about 25 min (the what-if's fault alone took 16 min in kit what-if run 2) |
 
 ## 3. Limits
 
@@ -49,6 +51,7 @@ applied at the fast corner too. The limits are listed in the next table.
 | SLVT share of the cells at each level | at most 35% |
 | Lane utilization (cells, taps and macros over the core) | 54% within 2 points |
 | Static drop of the lane and the top added, each rail | at most 2.5% |
+| Top's own cells' drop, each rail, and its sum with the lane's | at most 1.7%, and 2.5% summed |
 | Setup after the swaps, the 10% capacitance rise and the kit ECO's repair; hold with the swaps and the rise | at least 0 ps |
 | Banned instances at each level | none |
 
@@ -91,8 +94,8 @@ of each banned master in the lane's and the top's netlist. A netlist that
 is missing, lacks its module or its `endmodule`, or holds a master that is
 neither a kit cell, an SRAM nor the lane, cannot be read and fails.
 
-The what-if runs three sessions per level and corner on the same
-database, as listed in the next table.
+The what-if runs three sessions per level and corner, and a fourth at
+the slow corner, on the same database, as listed in the next table.
 
 | Variant | Capacitance | Cells |
 |---|---|---|
@@ -141,6 +144,7 @@ planted fault, listed in the next table.
 | `check-clocks-fault` | Lane SPEF copy with `core_clk` at 200 times its capacitance | FAIL with figures |
 | `check-shares-fault` | Lane database copy with half its cells swapped to SLVT | lane share over 35% |
 | `check-ir-fault` | Handmade reports: over the sum, figure missing, file missing | FAIL, and a pass within the sum |
+| `check-ir-cells-fault` | Handmade node voltages: one cell 14 mV down (2.0%), no voltage files, a block name that matches no node | FAIL, and a pass within the share |
 | `check-cap-whatif-fault` | Capacitance tripled in place of the 10% rise | FAIL with figures |
 | `check-banned-fault` | Netlist copies with every banned instance swapped (must pass), the lane's copy with one planted back, a missing netlist, a truncated one | `acq_lane=1,dunker_acq=0`, then `no-figure` twice |
 
@@ -159,7 +163,8 @@ planted fault, listed in the next table.
   built, so the swaps inside the lanes do not reach the top's figures.
   The lane's own sessions cover them.
 - The swaps keep every wire, so the `kit` variant is the ECO's starting
-  point and not its result. Cells with another drive or footprint are
-  not tried.
+  point. The `repaired` variant sizes and buffers as the ECO stage does
+  but legalizes and routes nothing, so it estimates the ECO's first
+  round and not its result.
 - The IR check adds each level's worst supply net. That bounds the drop
   of each rail but may add a VDD figure to a VSS one.
