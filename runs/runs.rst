@@ -85,6 +85,8 @@ signoff_r10 lane       acq_lane    4efbc28   signed off  +6.8 ps    0.0     +5.7
 signoff_r10 top        dunker_acq  4efbc28   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
 signoff_r10 ECO lane   acq_lane    4efbc28   signed off  +0.5 ps    0.0     +6.5 ps    0 DRC     6,263.8 um2
 signoff_r10 ECO top    dunker_acq  4efbc28   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
+kit_whatif_r2 lane     acq_lane    a79b7f4   what-if     +2.0 ps    0.0     +5.5 ps    -         -
+kit_whatif_r2 top      dunker_acq  a79b7f4   what-if     +21.0 ps   0.0     +5.6 ps    -         -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -174,3 +176,12 @@ Sign-off run 10 (``signoff_r10.rst``) is release 1.1: the same
 ``make signoff`` at 4efbc28, with the top's clock nets on M6 and M7; its
 ECO top needed one repair round (+20.1 ps). ``dunker_acq_eco.png`` is
 now run 10's ECO top.
+
+The kit-update what-if runs time the frozen databases with the update
+applied. Run 1 (``kit_whatif_r1.rst``) read the lane at b650acb and the
+top at 693da75 and showed that a swap-and-size ECO could not
+close the lane, which lane ECO run 1 (``acq_lane_eco_r1.rst``) confirmed
+on a copy of that lane. Run 2 (``kit_whatif_r2.rst``) read the frozen
+databases of sign-off run 10 with the check's fourth variant, the kit
+ECO stage's repair before routing; its rows give setup after that repair
+and hold with the raised capacitance, with and without the swaps.

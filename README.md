@@ -122,8 +122,9 @@ in `signoff/pending` with their figures.
   sign-off run 10).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
-steps at commit 533dd8a in 605 s (and at the release commit 4efbc28 in
-704 s); the later commits change only documents and run records.
+steps at commit a79b7f4, which changed the kit what-if, in about 12
+minutes (and at the release commit 4efbc28 in 704 s). The later commits
+change only documents and run records.
 
 ## Building and testing
 
