@@ -87,6 +87,10 @@ signoff_r10 ECO lane   acq_lane    4efbc28   signed off  +0.5 ps    0.0     +6.5
 signoff_r10 ECO top    dunker_acq  4efbc28   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
 kit_whatif_r2 lane     acq_lane    a79b7f4   what-if     +2.0 ps    0.0     +5.5 ps    -         -
 kit_whatif_r2 top      dunker_acq  a79b7f4   what-if     +21.0 ps   0.0     +5.6 ps    -         -
+signoff_r11 lane       acq_lane    a79b7f4   signed off  +6.8 ps    0.0     +5.7 ps    0 DRC     6,259.9 um2
+signoff_r11 top        dunker_acq  a79b7f4   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
+signoff_r11 ECO lane   acq_lane    a79b7f4   signed off  +0.5 ps    0.0     +6.5 ps    0 DRC     6,263.8 um2
+signoff_r11 ECO top    dunker_acq  a79b7f4   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -137,11 +141,7 @@ The records are ``acq_lane_place_r1.rst`` to ``acq_lane_place_r3.rst``,
 ``dunker_acq_place_r3.rst``, ``acq_lane_cts_r2.rst`` and
 ``dunker_acq_cts_r2.rst`` (runs 1 and 2 of each level's clock tree),
 ``route_r1.rst`` (detailed routing, runs 1 to 3) and
-``dunker_acq_route_r4.rst`` (the top's routing run 4). The pictures
-``acq_lane_place.png`` and ``dunker_acq_place.png`` are of the last
-placement run of each level, and ``acq_lane_route.png`` and
-``dunker_acq_route.png`` of the lane's routing run 5 and the top's
-repaired run 6.
+``dunker_acq_route_r4.rst`` (the top's routing run 4).
 
 Lane run 5 (``acq_lane_route_r5.rst``) is the lane on the outline of the
 measured growth, with the butterflies' direction copies; its repair run
@@ -164,7 +164,7 @@ rule of kit margin run 1 (``kit_margin_r1.rst``); their rows give the
 sign-off figures, hold at the fast corner. Kit ECO run 2
 (``kit_eco_r2.rst``) starts from the databases of sign-off run 8; its
 lane row is the ECO lane's sign-off and its top row the ECO stage's own
-timing. ``acq_lane_eco.png`` is the ECO lane.
+timing.
 
 Top clock tree run 9 (``dunker_acq_cts_r9.rst``) tried trunk steps on
 sign-off run 8's placed top, then built the top to GDS with the 75 um
@@ -174,8 +174,10 @@ clock nets on M6 and M7 (``r9b``, after the release). Sign-off run 9
 with the ECO of both levels, the four sign-offs and every project check.
 Sign-off run 10 (``signoff_r10.rst``) is release 1.1: the same
 ``make signoff`` at 4efbc28, with the top's clock nets on M6 and M7; its
-ECO top needed one repair round (+20.1 ps). ``dunker_acq_eco.png`` is
-now run 10's ECO top.
+ECO top needed one repair round (+20.1 ps). Sign-off run 11 (``signoff_r11.rst``)
+is release 1.2, the same ``make signoff`` at a79b7f4 with the what-if's
+new criterion; it reproduces run 10 and every project step passes but
+the two summed drop checks.
 
 The kit-update what-if runs time the frozen databases with the update
 applied. Run 1 (``kit_whatif_r1.rst``) read the lane at b650acb and the
@@ -185,3 +187,11 @@ on a copy of that lane. Run 2 (``kit_whatif_r2.rst``) read the frozen
 databases of sign-off run 10 with the check's fourth variant, the kit
 ECO stage's repair before routing; its rows give setup after that repair
 and hold with the raised capacitance, with and without the swaps.
+
+The layout pictures are the flow's own images (``flow/image.tcl``), all
+from sign-off run 11, the lane's reduced to 64 colours by ImageMagick's
+``convert``. ``acq_lane_place.png`` and ``dunker_acq_place.png`` show
+each level after placement, ``acq_lane_route.png`` and
+``dunker_acq_route.png`` after the repair stage, ``dunker_acq_pdn.png``
+the top's power grid, and ``acq_lane_eco.png`` and ``dunker_acq_eco.png``
+each level after the kit-update ECO.

@@ -8,33 +8,34 @@ rate hypothesis, in four Doppler bins at once. The design has a top level,
 `dunker_acq`, and a lane partition, `acq_lane`, which is hardened once and
 placed four times. It targets the ASAP7 kit at 1.1 GHz at the slow corner.
 
-![Top level after the kit-update ECO, sign-off run 10](runs/dunker_acq_eco.png)
+![Top level after the kit-update ECO, sign-off run 11](runs/dunker_acq_eco.png)
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the review of the plan is in
 `doc/design_review.rst`, the reference model is described in
 `doc/model.rst`, and the integration notes are in `doc/integration.rst`.
 
-## Status: release 1.1
+## Status: release 1.2
 
-Release 1.1 is commit **4efbc28**. Its figures come from **sign-off run
-10** (`runs/signoff_r10.rst`): `make signoff` from a clean clone of that
+Release 1.2 is commit **a79b7f4**. Its figures come from **sign-off run
+11** (`runs/signoff_r11.rst`): `make signoff` from a clean clone of that
 commit with an empty build folder, which built both levels to GDS, ran
 the kit update and the ECO of both levels, `signoff run` at the four
 configurations (frozen and ECO, lane and top) and every project check,
-and wrote the hand-off folder, in 4 h 35 min.
+and wrote the hand-off folder, in 4 h 49 min. It reproduces sign-off run
+10 (release 1.1, 4efbc28) figure for figure, with the kit what-if's new
+criterion.
 
 ```
 SIGNOFF PASS acq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN dunker_acq (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
 SIGNOFF PASS acq_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF OPEN dunker_acq_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
-36 passed, 3 failed   (failed steps: eco_ir ir cap_whatif)
+37 passed, 2 failed   (failed steps: eco_ir ir)
 ```
 
-The failed project steps are `ir` and `eco_ir` (the summed drop, which
-reads the tool's lane node; the stand-in `ir-cells` passes at both) and
-`cap_whatif` (the frozen gap that the ECO closes in the same run). The
+The failed project steps are `ir` and `eco_ir`, the summed drop, which
+reads the tool's lane node; the stand-in `ir-cells` passes at both. The
 hand-off command is `make handoff`; the run wrote its 22 files.
 
 What is signed off and what is open:
@@ -45,24 +46,23 @@ What is signed off and what is open:
   the sign-off drop analysis draws each lane's whole current at one node
   of the top's grid. The project's `ir-cells` check stands in and passes
   (below). The same holds for the ECO top. Signoff 1.6d was tried again
-  in this run with the same result.
+  in runs 10 and 11 with the same result.
 - The project's clocks check passes on the frozen and on the ECO
   databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
   clock trunk, lane H and upper tree levels are routed on M6 and M7,
   which the kit update leaves unchanged; release 1.0 routed them on M2
   to M7 and missed the port budget after the ECO (342.6 ps).
-- The kit what-if failed in run 10 under its former criterion, the
-  frozen databases' slack with the update applied, which the update's
-  swaps cannot meet. It now judges whether a swap-and-size ECO closes
-  the gap (setup after the ECO stage's repair, before routing) and
-  passes on run 10's databases (kit what-if run 2,
-  `runs/kit_whatif_r2.rst`); no release run has used it yet.
+- The kit what-if judges whether a swap-and-size ECO closes the gap
+  (setup after the ECO stage's repair, before routing) and passes (lane
+  +2.0 ps, top +21.0 ps; gap before the repair -59.0 and -1.2 ps). Until
+  release 1.1 it judged the frozen slack with the update applied, which
+  the update's swaps cannot meet (`runs/kit_whatif_r2.rst`).
 
 The RTL is frozen at commit 9452cc9; the changes after it are listed with
 their reasons in the specification, Section 8.
 
 The next table gives the targets of the specification against sign-off
-run 10 at 4efbc28: the frozen databases and the ECO databases, each with
+run 11 at a79b7f4: the frozen databases and the ECO databases, each with
 its `signoff run` and the project's checks.
 
 | Target | Specification | Frozen | After the kit-update ECO | Source |
@@ -89,7 +89,7 @@ its `signoff run` and the project's checks.
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
 | Flat timing | no negative slack | worst +5.7 ps | worst +0.5 ps | project `flat-timing` check |
 | Feed points | the committed lists are the built grid's | match | same grid | `make sources-check` |
-| Kit what-if | setup after the ECO's repair and hold with the update, at least 0 ps | lane +2.0 ps, top +21.0 ps repaired (gap lane -59.0 ps, top -1.2 ps) | lane +0.5 ps, top +20.1 ps | project `cap-whatif` check (frozen figures: kit what-if run 2 on run 10's databases) |
+| Kit what-if | setup after the ECO's repair and hold with the update, at least 0 ps | lane +2.0 ps, top +21.0 ps repaired (gap lane -59.0 ps, top -1.2 ps) | lane +0.5 ps, top +20.1 ps | project `cap-whatif` check |
 
 ## Open items
 
@@ -103,9 +103,6 @@ in `signoff/pending` with their figures.
   at 425 VDD and 400 VSS landings, whose drop the lane's own run judges.
   The project's `ir-cells` check stands in. The summed project check `ir`
   fails for the same reason.
-- **Kit what-if** (row `cap_whatif`): failed in sign-off run 10 under the
-  former criterion; the new one passes on the same databases but has not
-  run in a release run.
 - **Thin ECO lane margin.** The ECO lane closes setup by 0.5 ps.
 - **Mutant survivors.** The survivors are analysed in `runs/mutants.rst`;
   none has a new test, since none changes a trace at the register port,
@@ -119,12 +116,11 @@ in `signoff/pending` with their figures.
   own; their insertion and skew are read from OpenSTA's clock latency
   report that the clocks check writes (after the ECO, slow corner:
   `smp_clk` 239.5 ps and 35.7 ps, `reg_clk` 154.4 ps and 34.5 ps,
-  sign-off run 10).
+  sign-off run 11).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
-steps at commit a79b7f4, which changed the kit what-if, in about 12
-minutes (and at the release commit 4efbc28 in 704 s). The later commits
-change only documents and run records.
+steps at the release commit a79b7f4 in about 12 minutes. The later
+commits change only documents, run records and layout pictures.
 
 ## Building and testing
 
@@ -136,7 +132,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | The continuous-integration steps (`scripts/ci_steps.sh`), also run by `.ci/run` |
-| `make signoff` | Both levels to GDS, the kit update and the ECO of both levels, `signoff run` at the four configurations, the project's own checks on the frozen and the ECO databases, and the hand-off folder (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq acq_lane_eco dunker_acq_eco"` records those configurations' figures); 4 h 35 min from an empty build folder in sign-off run 10 |
+| `make signoff` | Both levels to GDS, the kit update and the ECO of both levels, `signoff run` at the four configurations, the project's own checks on the frozen and the ECO databases, and the hand-off folder (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq acq_lane_eco dunker_acq_eco"` records those configurations' figures); 4 h 49 min from an empty build folder in sign-off run 11 |
 | `make model-check` | Reference-model checks, among them the bank-schedule walk |
 | `make cases` | Regenerates the testbench vectors and fails if they differ from the commit |
 | `make unit` | Unit tests of the FFT engine, the lane, the top shell and the search core |
