@@ -449,9 +449,9 @@ while {$misses > 0 && $round < $eco_rounds} {
   # extraction.
   global_route -start_incremental
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes \
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 \
     -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes \
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 \
     -skip_pin_swap -skip_buffer_removal
   repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_hold_buffers
   check_clock_tree

@@ -299,8 +299,3 @@ set eco_setup_margin  5
 set eco_hold_margin   5
 set eco_slew_margin   10
 set eco_cap_margin    10
-
-# Setup repair passes. At four, the repair of the swapped lane of sign-off
-# run 11 stopped at +2.0 ps with two endpoints inside the 5 ps margin; at
-# twenty it reached +5.1 ps with 206 cells resized (kit ECO run 3).
-set eco_repair_passes 20

@@ -166,9 +166,9 @@ if {$variant eq "repaired"} {
   set_raised_wire_rc $raise
   set_dont_use [concat $dont_use_layout [dict keys $twins]]
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes \
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 \
     -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-  repair_timing -setup -setup_margin $eco_setup_margin -max_passes $eco_repair_passes \
+  repair_timing -setup -setup_margin $eco_setup_margin -max_passes 4 \
     -skip_pin_swap -skip_buffer_removal
 
   foreach inst [[ord::get_db_block] getInsts] {
