@@ -91,6 +91,7 @@ signoff_r11 lane       acq_lane    a79b7f4   signed off  +6.8 ps    0.0     +5.7
 signoff_r11 top        dunker_acq  a79b7f4   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
 signoff_r11 ECO lane   acq_lane    a79b7f4   signed off  +0.5 ps    0.0     +6.5 ps    0 DRC     6,263.8 um2
 signoff_r11 ECO top    dunker_acq  a79b7f4   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
+kit_eco_r3 lane        acq_lane    ac22c82   ECO         +0.5 ps    0.0     +6.5 ps    0 DRC     -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -187,6 +188,11 @@ on a copy of that lane. Run 2 (``kit_whatif_r2.rst``) read the frozen
 databases of sign-off run 10 with the check's fourth variant, the kit
 ECO stage's repair before routing; its rows give setup after that repair
 and hold with the raised capacitance, with and without the swaps.
+
+Kit ECO run 3 (``kit_eco_r3.rst``) repeated the lane's ECO on sign-off
+run 11's frozen lane with twenty setup repair passes in place of four.
+The repair's estimate met the 5 ps margin, but the routed lane read
++0.5 ps as before, so the change was reverted.
 
 The layout pictures are the flow's own images (``flow/image.tcl``), all
 from sign-off run 11, the lane's reduced to 64 colours by ImageMagick's

@@ -46,7 +46,8 @@ What is signed off and what is open:
   the sign-off drop analysis draws each lane's whole current at one node
   of the top's grid. The project's `ir-cells` check stands in and passes
   (below). The same holds for the ECO top. Signoff 1.6d was tried again
-  in runs 10 and 11 with the same result.
+  in runs 10 and 11, and once more on run 11's databases with the drop
+  check alone, with the same result.
 - The project's clocks check passes on the frozen and on the ECO
   databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
   clock trunk, lane H and upper tree levels are routed on M6 and M7,
@@ -103,7 +104,11 @@ in `signoff/pending` with their figures.
   at 425 VDD and 400 VSS landings, whose drop the lane's own run judges.
   The project's `ir-cells` check stands in. The summed project check `ir`
   fails for the same reason.
-- **Thin ECO lane margin.** The ECO lane closes setup by 0.5 ps.
+- **Thin ECO lane margin.** The ECO lane closes setup by 0.5 ps. Twenty
+  setup repair passes in place of four met the stage's 5 ps margin before
+  routing, but the routed lane still read +0.5 ps (kit ECO run 3,
+  `runs/kit_eco_r3.rst`), so the change was reverted. A second repair
+  round on the routed database is the next step, and needs a release run.
 - **Mutant survivors.** The survivors are analysed in `runs/mutants.rst`;
   none has a new test, since none changes a trace at the register port,
   the interrupt or the scan outputs in any bench run, and a check at the
@@ -120,7 +125,9 @@ in `signoff/pending` with their figures.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
 steps at the release commit a79b7f4 in about 12 minutes. The later
-commits change only documents, run records and layout pictures.
+commits change only documents, run records, layout pictures and the
+pending list, and one flow change (ac22c82) that was reverted (fe2fc51),
+so the flow and checks are those of the release commit.
 
 ## Building and testing
 
