@@ -124,7 +124,8 @@ in `signoff/pending` with their figures.
   sign-off run 11).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
-steps at the release commit a79b7f4 in about 12 minutes. The later
+steps at the release commit a79b7f4 in about 12 minutes, and again at
+b54b479 in about 14 minutes. The later
 commits change only documents, run records, layout pictures and the
 pending list, and one flow change (ac22c82) that was reverted (fe2fc51),
 so the flow and checks are those of the release commit.
