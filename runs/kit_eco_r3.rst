@@ -68,10 +68,23 @@ Endpoint (slow corner)                             4 passes    20 passes
 The worst endpoint loses 4.7 ps from the repair's estimate to the routed
 database in both runs. Its path holds two cells that the repair sized up (``_47938_``
 NAND2xp33 to NAND2xp5, ``_47949_`` AOI221xp5 to AOI221x1) and three that
-the swaps moved from SLVT to LVT. The likely cause is that
-the repair times the nets of resized cells without wires (EST-0027), and
-legalization then moves those cells by up to 11 um. That cause was not
-confirmed on the path's nets.
+the swaps moved from SLVT to LVT. The path was reported once more right
+after the repair with twenty passes and compared stage by stage with the
+routed report. Only three stages differ, all behind the net from
+``_47946_`` (NAND2xp33) to the resized ``_47949_``, which is routed again.
+
+.. code-block:: text
+
+   stage                        repair estimate             routed
+   _47946_/Y NAND2xp33_ASAP7_75t_L  1.6 fF  74.2 ps  46.2 ps   1.8 fF  80.7 ps  49.3 ps
+   _47949_/Y AOI221x1_ASAP7_75t_L   3.1 fF  76.7 ps  47.7 ps   3.1 fF  78.5 ps  49.2 ps
+   _47950_/Y MAJIxp5_ASAP7_75t_L    2.1 fF  70.1 ps  47.2 ps   2.1 fF  70.1 ps  47.6 ps
+   data arrival                                      1017.4 ps                  1022.3 ps
+
+The repair times that net with its old extracted wire, and the new wire
+to the larger, legalized cell carries 0.2 fF more, which a 0.33-drive
+gate turns into 3.1 ps. The repair left ``_47946_`` unsized because its
+estimate already met the margin. Only this path was compared.
 
 Decision
 ========
