@@ -433,12 +433,32 @@ proc route_touched_nets {round drc_report} {
   }
 }
 
+# How far the worst slacks stand inside the repair's margins, summed over
+# setup and hold at both corners (0 when every margin is kept).
+proc margin_shortfall {} {
+  global eco_setup_margin eco_hold_margin
+  set short 0.0
+  foreach corner {slow fast} {
+    set short [expr {$short + max(0.0, $eco_setup_margin - [sta::worst_slack -scene $corner -max])
+                            + max(0.0, $eco_hold_margin - [sta::worst_slack -scene $corner -min])}]
+  }
+  return $short
+}
+
+# A round runs while a miss is left, and also while a worst slack stands
+# inside its margin. The repair times the nets that it changes on their
+# old wires, so routing can take back part of what it gained: in the
+# lane's ECO of kit ECO run 3 the worst endpoint stood at +5.2 ps in the
+# repair's estimate and at +0.5 ps once routed and extracted. A further
+# round repairs on the routed, extracted database. A round that lowers
+# neither the misses nor the shortfall from the margins ends the loop.
 set start_states [cell_states]
 set rerouted [dict create]
 set rounds ""
 set misses [miss_count]
+set short [margin_shortfall]
 set round 0
-while {$misses > 0 && $round < $eco_rounds} {
+while {($misses > 0 || $short > 0.0) && $round < $eco_rounds} {
   incr round
   if {$round == 1} {
     remove_fillers
@@ -514,12 +534,15 @@ while {$misses > 0 && $round < $eco_rounds} {
 
   extract_checkpoint kit_eco_$round
   set last $misses
+  set last_short $short
   set misses [miss_count]
+  set short [margin_shortfall]
   set line [slack_line "Round $round"]
   append summary "$line\n"
-  append rounds [format "%s, %d route violations, %d misses left\n" $changes [drc_count $drc_report] $misses]
+  append rounds [format "%s, %d route violations, %d misses left, %.1f ps inside the margins\n" \
+                   $changes [drc_count $drc_report] $misses $short]
   puts $line
-  if {$misses >= $last} {
+  if {$misses > $last || ($misses == $last && $short >= $last_short)} {
     break
   }
 }
@@ -600,8 +623,8 @@ dict for {name state} $start_states {
 append summary "[slack_line {After, final.spef}]\n\n"
 if {$round > 0} {
   append summary $rounds
-} elseif {$misses == 0} {
-  append summary "No miss after the swaps: no repair\n"
+} elseif {$misses == 0 && $short == 0.0} {
+  append summary "No miss and no slack inside the margins after the swaps: no repair\n"
 } else {
   append summary "No repair round run (KIT_ECO_ROUNDS $eco_rounds)\n"
 }
