@@ -993,7 +993,11 @@ frozen database, in these steps.
    lose their wires and are routed again. The kit's technology LEF has no
    antenna rules, so no antenna step follows.
 5. Extract again and repeat steps 3 and 4, up to four rounds, while a
-   miss remains and the last round mended some of it.
+   miss remains or a worst slack lies inside the repair's 5 ps margin,
+   and as long as the last round lowered the misses or the shortfall from
+   the margins. A round times the nets that it changes on their old
+   wires, so the routed result can fall short of its estimate, and the
+   next round repairs on the routed, extracted database.
 6. Fill the gaps, connect supplies, and write the database, netlist,
    DEF, SPEF with the updated rules (one set of rules serves every
    corner, as in the kit), and the GDS.

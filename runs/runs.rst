@@ -92,6 +92,7 @@ signoff_r11 top        dunker_acq  a79b7f4   signed off  +57.4 ps   0.0     +5.8
 signoff_r11 ECO lane   acq_lane    a79b7f4   signed off  +0.5 ps    0.0     +6.5 ps    0 DRC     6,263.8 um2
 signoff_r11 ECO top    dunker_acq  a79b7f4   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
 kit_eco_r3 lane        acq_lane    ac22c82   ECO         +0.5 ps    0.0     +6.5 ps    0 DRC     -
+kit_eco_r4 lane        acq_lane    a321f6e   ECO         +5.1 ps    0.0     +6.5 ps    0 DRC     -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -192,7 +193,11 @@ and hold with the raised capacitance, with and without the swaps.
 Kit ECO run 3 (``kit_eco_r3.rst``) repeated the lane's ECO on sign-off
 run 11's frozen lane with twenty setup repair passes in place of four.
 The repair's estimate met the 5 ps margin, but the routed lane read
-+0.5 ps as before, so the change was reverted.
++0.5 ps as before, so the change was reverted. Kit ECO run 4
+(``kit_eco_r4.rst``) kept four passes and let the stage repair again on
+the routed, extracted lane while a worst slack stood inside the margin.
+Its second round resized seven cells and added one buffer, and the
+routed lane read +5.1 ps.
 
 The layout pictures are the flow's own images (``flow/image.tcl``), all
 from sign-off run 11, the lane's reduced to 64 colours by ImageMagick's
