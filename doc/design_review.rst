@@ -403,7 +403,8 @@ covering run has not been made, the table says so.
      - The flat timing and clock checks run on both ECO databases; a
        lane-side repair means a second lane round and new lane views.
      - The project's flat timing check on the ECO databases: +0.5 ps in
-       sign-off run 10, with no lane-side repair needed.
+       sign-off run 10 and +5.1 ps in sign-off run 12, with no lane-side
+       repair needed.
    * - E5
      - The what-if timed setup only, so the ECO's effect on hold, the
        drop, the utilization window and the top was not known before the

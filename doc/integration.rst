@@ -367,6 +367,9 @@ Top ECO, clock nets on M6 and M7         -1.2 ps swapped, +20.1 ps after one rou
 What-if with the ECO's repair, frozen     lane -59.0 ps swapped, +2.0 ps repaired (166       Kit what-if run 2
 databases of sign-off run 10             resized, 8 buffers); top -1.2 and +21.0 ps (1
                                          resized, 4 buffers)
+Lane ECO with a round on the routed      +0.5 ps after the first round, +5.1 ps after a     Kit ECO run 4, sign-off
+lane                                     second on the routed, extracted lane (7            run 12
+                                         resized, 1 buffer, 29 nets); ECO lane PASS
 =======================================  =================================================  ============================
 
 A swap-and-size ECO could not close the lanes built before the rule on
@@ -374,7 +377,9 @@ threshold voltage, because their worst paths were built of functions
 that have no allowed fast drive. The flow uses SLVT only in functions
 that have an SLVT drive of x1 or more, which leaves out 40 cells (the
 specification, Section 9.6). Every level built since sign-off run 8 has
-the rule, and its ECO closes in one round. The what-if now runs the ECO
+the rule, and its ECO closes in one round. Since sign-off run 12 the
+lane's ECO runs a second round on the routed lane, so that the routed
+lane keeps the stage's 5 ps margin (+5.1 ps). The what-if now runs the ECO
 stage's repair on the frozen databases and judges the result, so a
 frozen level that a swap-and-size ECO cannot close fails the what-if.
 

@@ -1130,7 +1130,7 @@ ECO's sizing recovers as it does the swaps.
 9.7 ECO results
 ---------------
 
-Sign-off run 10 carried its own frozen databases through the update. The
+Sign-off run 12 carried its own frozen databases through the update. The
 next table gives the ECO stage's timing with the updated extraction, in
 ps.
 
@@ -1138,19 +1138,23 @@ ps.
 State                                  Slow setup  Fast hold
 =====================================  ==========  =========
 Lane, 4,996 banned cells swapped       -59.0       +6.5
-Lane, after one round of repair        +0.5        +6.5
+Lane, after the first round            +0.5        +6.5
+Lane, after the second round           +5.1        +6.5
 Top, 2,693 banned cells swapped        -1.2        +5.7
 Top, after one round of repair         +20.1       +5.1
 =====================================  ==========  =========
 
-The lane's round resized 166 cells, added 8 buffers and routed 488 nets
-again. The top's round resized one cell and added 4 buffers on the path
-from ``mag_valid`` of a surface unit to the sequencer's ``rate[21]``,
-which holds four banned cells. No macro moved, and neither ECO database
+The lane's first round resized 166 cells, added 8 buffers and routed 488
+nets again. Its routed result stood 4.5 ps inside the 5 ps margin, so a
+second round on the routed, extracted lane resized 7 cells, added one
+buffer and routed 29 nets again (kit ECO run 4). The top's round
+resized one cell and added 4 buffers on the path from ``mag_valid`` of a
+surface unit to the sequencer's ``rate[21]``, which holds four banned
+cells. No macro moved, and neither ECO database
 holds a banned cell.
 
 The ECO lane is signed off on the updated kit. The ECO top's sign-off is
 open only on the static drop, the tool item of the frozen top, with the
 project's ``ir-cells`` check passing in its place. Flat timing across
-the ECO databases closes at +0.5 ps, and the lane clock ports arrive at
+the ECO databases closes at +5.1 ps, and the lane clock ports arrive at
 254.2 ps against the 340 ps budget (251.3 ps frozen).

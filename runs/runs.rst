@@ -93,6 +93,10 @@ signoff_r11 ECO lane   acq_lane    a79b7f4   signed off  +0.5 ps    0.0     +6.5
 signoff_r11 ECO top    dunker_acq  a79b7f4   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
 kit_eco_r3 lane        acq_lane    ac22c82   ECO         +0.5 ps    0.0     +6.5 ps    0 DRC     -
 kit_eco_r4 lane        acq_lane    a321f6e   ECO         +5.1 ps    0.0     +6.5 ps    0 DRC     -
+signoff_r12 lane       acq_lane    a321f6e   signed off  +6.8 ps    0.0     +5.7 ps    0 DRC     6,259.9 um2
+signoff_r12 top        dunker_acq  a321f6e   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
+signoff_r12 ECO lane   acq_lane    a321f6e   signed off  +5.1 ps    0.0     +6.5 ps    0 DRC     6,264.1 um2
+signoff_r12 ECO top    dunker_acq  a321f6e   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -179,7 +183,10 @@ Sign-off run 10 (``signoff_r10.rst``) is release 1.1: the same
 ECO top needed one repair round (+20.1 ps). Sign-off run 11 (``signoff_r11.rst``)
 is release 1.2, the same ``make signoff`` at a79b7f4 with the what-if's
 new criterion; it reproduces run 10 and every project step passes but
-the two summed drop checks.
+the two summed drop checks. Sign-off run 12 (``signoff_r12.rst``) is
+release 1.3, the same ``make signoff`` at a321f6e, whose lane ECO runs a
+second round on the routed lane (+5.1 ps in place of +0.5 ps). Every
+other figure equals run 11's.
 
 The kit-update what-if runs time the frozen databases with the update
 applied. Run 1 (``kit_whatif_r1.rst``) read the lane at b650acb and the
@@ -200,7 +207,9 @@ Its second round resized seven cells and added one buffer, and the
 routed lane read +5.1 ps.
 
 The layout pictures are the flow's own images (``flow/image.tcl``), all
-from sign-off run 11, the lane's reduced to 64 colours by ImageMagick's
+from sign-off run 11 but ``acq_lane_eco.png``, which is from sign-off
+run 12 (the other images of run 12 equal run 11's byte for byte), the
+lane's reduced to 64 colours by ImageMagick's
 ``convert``. ``acq_lane_place.png`` and ``dunker_acq_place.png`` show
 each level after placement, ``acq_lane_route.png`` and
 ``dunker_acq_route.png`` after the repair stage, ``dunker_acq_pdn.png``

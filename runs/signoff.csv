@@ -25,7 +25,7 @@ acq_lane_eco,exceptions,4
 acq_lane_eco,hold_slack_ns,0.006465
 acq_lane_eco,period_ns,0.909
 acq_lane_eco,power_mw,49.7016
-acq_lane_eco,setup_slack_ns,0.000504
+acq_lane_eco,setup_slack_ns,0.005052
 acq_lane_eco,synth_cells,47025
 acq_lane_eco,timed_endpoints,21274
 acq_lane_eco,wire_length_um,332443

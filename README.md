@@ -8,31 +8,39 @@ rate hypothesis, in four Doppler bins at once. The design has a top level,
 `dunker_acq`, and a lane partition, `acq_lane`, which is hardened once and
 placed four times. It targets the ASAP7 kit at 1.1 GHz at the slow corner.
 
-![Top level after the kit-update ECO, sign-off run 11](runs/dunker_acq_eco.png)
+![Top level after the kit-update ECO, sign-off run 11 (equal to run 12's)](runs/dunker_acq_eco.png)
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the review of the plan is in
 `doc/design_review.rst`, the reference model is described in
 `doc/model.rst`, and the integration notes are in `doc/integration.rst`.
 
-## Status: release 1.2
+## Status: release 1.3
 
-Release 1.2 is commit **a79b7f4**. Its figures come from **sign-off run
-11** (`runs/signoff_r11.rst`): `make signoff` from a clean clone of that
+Release 1.3 is commit **a321f6e**. Its figures come from **sign-off run
+12** (`runs/signoff_r12.rst`): `make signoff` from a clean clone of that
 commit with an empty build folder, which built both levels to GDS, ran
 the kit update and the ECO of both levels, `signoff run` at the four
 configurations (frozen and ECO, lane and top) and every project check,
-and wrote the hand-off folder, in 4 h 49 min. It reproduces sign-off run
-10 (release 1.1, 4efbc28) figure for figure, with the kit what-if's new
-criterion.
+and wrote the hand-off folder, in 5 h 10 min. It differs from sign-off
+run 11 (release 1.2, a79b7f4) only in the lane's ECO, which now runs a
+second repair round on the routed lane and keeps +5.1 ps in place of
++0.5 ps (kit ECO run 4, `runs/kit_eco_r4.rst`). The other figures in
+the table below equal run 11's.
 
 ```
-SIGNOFF PASS acq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF OPEN dunker_acq (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
-SIGNOFF PASS acq_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF OPEN dunker_acq_eco (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+SIGNOFF PASS acq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF OPEN dunker_acq (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF PASS acq_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF OPEN dunker_acq_eco (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
 37 passed, 2 failed   (failed steps: eco_ir ir)
 ```
+
+The run was made without `SIGNOFF_RECORD`, so each configuration's
+`record` item compared its figures with `runs/signoff.csv` and passed,
+one passed item more than in run 11. The ECO lane's timing figures in
+that file were then renewed from the run's build with `--only timing
+--record`.
 
 The failed project steps are `ir` and `eco_ir`, the summed drop, which
 reads the tool's lane node; the stand-in `ir-cells` passes at both. The
@@ -46,7 +54,7 @@ What is signed off and what is open:
   the sign-off drop analysis draws each lane's whole current at one node
   of the top's grid. The project's `ir-cells` check stands in and passes
   (below). The same holds for the ECO top. Signoff 1.6d was tried again
-  in runs 10 and 11, and once more on run 11's databases with the drop
+  in runs 10 to 12, and once more on run 11's databases with the drop
   check alone, with the same result.
 - The project's clocks check passes on the frozen and on the ECO
   databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
@@ -63,12 +71,12 @@ The RTL is frozen at commit 9452cc9; the changes after it are listed with
 their reasons in the specification, Section 8.
 
 The next table gives the targets of the specification against sign-off
-run 11 at a79b7f4: the frozen databases and the ECO databases, each with
+run 12 at a321f6e: the frozen databases and the ECO databases, each with
 its `signoff run` and the project's checks.
 
 | Target | Specification | Frozen | After the kit-update ECO | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +6.8 ps; top +57.4 ps | Lane +0.5 ps; top +20.1 ps | `signoff run`, `slack` |
+| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +6.8 ps; top +57.4 ps | Lane +5.1 ps; top +20.1 ps | `signoff run`, `slack` |
 | Hold, fast corner | no negative slack | Lane +5.7 ps; top +5.8 ps | Lane +6.5 ps; top +5.1 ps | `signoff run`, `slack` |
 | Throughput | at most 35,000 cycles a block and hypothesis | 30,873 | 30,873 | `bench_hypothesis_cycles` |
 | Reference broadcast | equal in all lanes, at most 7 cycles | 6 cycles in every lane | 6 cycles in every lane | RTL assertions in every bench run (specification, Section 4.6) |
@@ -88,9 +96,9 @@ its `signoff run` and the project's checks.
 | Routing, DRC, LVS | no marker | clean at both levels | clean at both levels | sign-off `routing`, `drc`, `lvs` |
 | Scan shift | every chain shifts | 4 of 4 lane, 22 of 22 top chains | 4 of 4 and 22 of 22 | `make scan-shift` |
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
-| Flat timing | no negative slack | worst +5.7 ps | worst +0.5 ps | project `flat-timing` check |
+| Flat timing | no negative slack | worst +5.7 ps | worst +5.1 ps | project `flat-timing` check |
 | Feed points | the committed lists are the built grid's | match | same grid | `make sources-check` |
-| Kit what-if | setup after the ECO's repair and hold with the update, at least 0 ps | lane +2.0 ps, top +21.0 ps repaired (gap lane -59.0 ps, top -1.2 ps) | lane +0.5 ps, top +20.1 ps | project `cap-whatif` check |
+| Kit what-if | setup after the ECO's repair and hold with the update, at least 0 ps | lane +2.0 ps, top +21.0 ps repaired (gap lane -59.0 ps, top -1.2 ps) | lane +5.1 ps, top +20.1 ps | project `cap-whatif` check |
 
 ## Open items
 
@@ -104,11 +112,11 @@ in `signoff/pending` with their figures.
   at 425 VDD and 400 VSS landings, whose drop the lane's own run judges.
   The project's `ir-cells` check stands in. The summed project check `ir`
   fails for the same reason.
-- **Thin ECO lane margin.** The ECO lane closes setup by 0.5 ps. Twenty
-  setup repair passes in place of four met the stage's 5 ps margin before
-  routing, but the routed lane still read +0.5 ps (kit ECO run 3,
-  `runs/kit_eco_r3.rst`), so the change was reverted. A second repair
-  round on the routed database is the next step, and needs a release run.
+- **What-if against the routed ECO.** The kit what-if judges the ECO
+  stage's first repair before routing (lane +2.0 ps), while the routed
+  ECO lane needs a second round to keep its 5 ps margin (+0.5 ps after
+  the first round, +5.1 ps after the second). The what-if's figure is an
+  estimate of the first round, not of the routed lane.
 - **Mutant survivors.** The survivors are analysed in `runs/mutants.rst`;
   none has a new test, since none changes a trace at the register port,
   the interrupt or the scan outputs in any bench run, and a check at the
@@ -121,14 +129,14 @@ in `signoff/pending` with their figures.
   own; their insertion and skew are read from OpenSTA's clock latency
   report that the clocks check writes (after the ECO, slow corner:
   `smp_clk` 239.5 ps and 35.7 ps, `reg_clk` 154.4 ps and 34.5 ps,
-  sign-off run 11).
+  sign-off run 12, equal to run 11's).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
-steps at the release commit a79b7f4 in about 12 minutes, and again at
-b54b479 in about 14 minutes. The later
-commits change only documents, run records, layout pictures and the
-pending list, and one flow change (ac22c82) that was reverted (fe2fc51),
-so the flow and checks are those of the release commit.
+steps at 0497245 in 721 s. That commit is the release commit a321f6e
+with a run record and document changes only, and the later commits
+change only documents, run records, a layout picture, the recorded
+figures and the pending list, so the flow and checks are those of the
+release commit.
 
 ## Building and testing
 
@@ -140,7 +148,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | The continuous-integration steps (`scripts/ci_steps.sh`), also run by `.ci/run` |
-| `make signoff` | Both levels to GDS, the kit update and the ECO of both levels, `signoff run` at the four configurations, the project's own checks on the frozen and the ECO databases, and the hand-off folder (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq acq_lane_eco dunker_acq_eco"` records those configurations' figures); 4 h 49 min from an empty build folder in sign-off run 11 |
+| `make signoff` | Both levels to GDS, the kit update and the ECO of both levels, `signoff run` at the four configurations, the project's own checks on the frozen and the ECO databases, and the hand-off folder (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq acq_lane_eco dunker_acq_eco"` records those configurations' figures); 5 h 10 min from an empty build folder in sign-off run 12 |
 | `make model-check` | Reference-model checks, among them the bank-schedule walk |
 | `make cases` | Regenerates the testbench vectors and fails if they differ from the commit |
 | `make unit` | Unit tests of the FFT engine, the lane, the top shell and the search core |
