@@ -132,11 +132,11 @@ in `signoff/pending` with their figures.
   sign-off run 12, equal to run 11's).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
-steps at 0497245 in 721 s. That commit is the release commit a321f6e
-with a run record and document changes only, and the later commits
-change only documents, run records, a layout picture, the recorded
-figures and the pending list, so the flow and checks are those of the
-release commit.
+steps at 0497245 in 721 s and at d60a75f in 639 s. The first is the
+release commit a321f6e with a run record and document changes only, and
+the later commits change only documents, run records, a layout picture,
+the recorded figures and the pending list, so the flow and checks are
+those of the release commit.
 
 ## Building and testing
 
