@@ -11,8 +11,11 @@ PYTHON ?= python3
 include model/model.mk
 include tests/unit/fft/fft.mk
 include tests/unit/lane/lane.mk
+include tests/unit/packer/packer.mk
+include tests/unit/phasor/phasor.mk
 include tests/unit/shell/shell.mk
 include tests/unit/search/search.mk
+include tests/survivors/survivors.mk
 include flow/flow.mk
 include flow/kit.mk
 include flow/eco.mk
@@ -36,7 +39,7 @@ help:
 	@echo "make handoff     hand-off views of both ECO levels in build/handoff"
 	@echo "make signoff     both levels to GDS, sign-off and the project's checks"
 
-unit: unit-fft unit-lane unit-shell unit-search
+unit: unit-fft unit-lane unit-packer unit-phasor unit-shell unit-search
 
 test ci:
 	scripts/ci_steps.sh

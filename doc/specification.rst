@@ -174,6 +174,10 @@ index ``m`` is formed as follows, with ``G(0) = (16384, 0)`` from logic.
 
 ``conj(G(m))`` negates the Q part.
 
+Software may write other words, and they are looked up by the same rule,
+except that a part of -32768 is negated to itself, because the turn does
+not saturate. The eighth wave holds no such part.
+
 3.3 Chirp generator
 -------------------
 

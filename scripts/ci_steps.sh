@@ -34,8 +34,11 @@ sources_group() {
   step model_check     make model-check
   step unit_fft        make unit-fft
   step unit_lane       make unit-lane
+  step unit_packer     make unit-packer
+  step unit_phasor     make unit-phasor
   step unit_shell      make unit-shell
   step unit_search     make unit-search
+  step survivors       make survivors
   step signoff_bench   signoff run signoff/dunker_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 }
 
@@ -63,7 +66,7 @@ top=$!
 wait $sources $lane $top
 cat "$log_dir/sources.out" "$log_dir/lane.out" "$log_dir/top.out"
 
-expected="model_check unit_fft unit_lane unit_shell unit_search signoff_bench
+expected="model_check unit_fft unit_lane unit_packer unit_phasor unit_shell unit_search survivors signoff_bench
           lane_place lane_early lane_floorplan top_synth top_early"
 passed=0
 failed=0

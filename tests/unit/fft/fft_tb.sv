@@ -15,6 +15,8 @@ module fft_tb;
   localparam int     WORDS         = 1024;
   localparam int     PHASORS       = 2048;
   localparam int     BANKS         = 4;
+  localparam int     STAGES        = 11;
+  localparam longint STAGE_CYCLES  = 525;
   localparam int     MAX_CASES     = 16;
   localparam longint TRANSFORM     = 5775;
   localparam int     BANK_ACCESSES = 11 * 2 * WORDS;
@@ -153,6 +155,7 @@ module fft_tb;
   logic [31:0] phasor_expected [0:PHASORS-1];
   logic [63:0] stimulus [0:WORDS-1];
   logic [63:0] expected [0:WORDS-1];
+  logic [31:0] bank_writes_expected [0:2*STAGES*BANKS-1];
   int          errors   = 0;
   int          compared = 0;
 
@@ -259,6 +262,7 @@ module fft_tb;
       if (bank_we != '0) begin
         last_write = cycle;
       end
+      count_writes();
       accesses    += $countones(bank_ce);
       writes      += $countones(bank_we);
       table_reads += int'(table_ce);
@@ -273,6 +277,85 @@ module fft_tb;
     end
   end
 
+  // ----------------------------------------------------------------------
+  // Write monitor
+  // ----------------------------------------------------------------------
+
+  // Writes are counted at the macro pins, chip enable with write enable,
+  // so that a write enable left on through a read counts as a write.
+  logic [BANKS-1:0] sram_write;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_write
+    assign sram_write[b] = g_bank[b].u_bank.ce & g_bank[b].u_bank.we;
+  end
+
+  int stage_writes [STAGES][BANKS];
+  int stray_writes;
+
+  task automatic clear_writes();
+    foreach (stage_writes[s, b]) begin
+      stage_writes[s][b] = 0;
+    end
+    stray_writes = 0;
+  endtask
+
+  // Stage s holds the cycles from 525 s after the first read
+  function automatic void count_writes();
+    longint stage;
+
+    if (sram_write == '0) begin
+      return;
+    end
+    stage = first_access < 0 ? -1 : (cycle - first_access) / STAGE_CYCLES;
+    for (int b = 0; b < BANKS; b++) begin
+      if (sram_write[b]) begin
+        if (stage < 0 || stage >= STAGES) begin
+          stray_writes++;
+        end else begin
+          stage_writes[int'(stage)][b]++;
+        end
+      end
+    end
+  endfunction
+
+  task automatic check_writes(int number, int step, logic run_inverse);
+    int reported;
+
+    reported = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      int total;
+      int total_expected;
+      int wrong_stage;
+
+      total          = 0;
+      total_expected = 0;
+      wrong_stage    = -1;
+      for (int s = 0; s < STAGES; s++) begin
+        int wanted;
+
+        wanted          = int'(bank_writes_expected[(int'(run_inverse) * STAGES + s) * BANKS + b]);
+        total          += stage_writes[s][b];
+        total_expected += wanted;
+        if (stage_writes[s][b] != wanted && wrong_stage < 0) begin
+          wrong_stage = s;
+        end
+      end
+      if (wrong_stage >= 0) begin
+        errors++;
+        if (reported < REPORT_LIMIT) begin
+          $display("ERROR case %0d transform %0d: bank %0d written %0d times, bank map %0d; stage %0d %0d, bank map %0d",
+                   number, step, b, total, total_expected, wrong_stage, stage_writes[wrong_stage][b],
+                   bank_writes_expected[(int'(run_inverse) * STAGES + wrong_stage) * BANKS + b]);
+          reported++;
+        end
+      end
+    end
+    if (stray_writes != 0) begin
+      errors++;
+      $display("ERROR case %0d transform %0d: %0d writes outside the stages", number, step, stray_writes);
+    end
+  endtask
+
   task automatic transform(int number, int step, logic run_inverse, int reads_expected, logic disturb);
     int waited;
 
@@ -283,6 +366,7 @@ module fft_tb;
     writes       = 0;
     table_reads  = 0;
     done_pulses  = 0;
+    clear_writes();
     monitoring   = 1'b1;
 
     @(negedge clk);
@@ -321,6 +405,7 @@ module fft_tb;
                number, step, run_inverse ? "inverse" : "forward", last_write - first_access + 1,
                done_cycle - last_write);
     end
+    check_writes(number, step, run_inverse);
   endtask
 
   // Back to back
@@ -368,6 +453,7 @@ module fft_tb;
     $readmemh({vectors, "/plan.hex"}, plan);
     $readmemh({vectors, "/table.hex"}, table_entries);
     $readmemh({vectors, "/phasors.hex"}, phasor_expected);
+    $readmemh({vectors, "/bank_writes.hex"}, bank_writes_expected);
     cases = int'(plan[0]);
     if (cases < 1 || cases > MAX_CASES) begin
       $fatal(1, "plan of %0d cases", cases);

@@ -158,6 +158,107 @@ module lane_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Buffer clock gates
+  // ----------------------------------------------------------------------
+
+  // Bit 0 buffer A, bit 1 buffer B
+  function automatic logic [1:0] buffers_used(logic [2:0] op, logic [40:0] arg);
+    case (op)
+      OP_LOAD, OP_PRODUCT, OP_POST: return 2'b11;
+      OP_FFT:                       return arg[0] ? 2'b10 : 2'b01;
+      OP_SPEC:                      return arg[1:0] == SOURCE_A ? 2'b01 :
+                                           arg[1:0] == SOURCE_B ? 2'b10 : 2'b00;
+      default:                      return 2'b00;
+    endcase
+  endfunction
+
+  function automatic string command_name(logic [2:0] op, logic [40:0] arg);
+    case (op)
+      OP_TABLE:   return "TABLE";
+      OP_CARRIER: return "CARRIER";
+      OP_RATE:    return "RATE";
+      OP_LOAD:    return "LOAD";
+      OP_FFT:     return $sformatf("%s %s", arg[1] ? "IFFT" : "FFT", arg[0] ? "B" : "A");
+      OP_PRODUCT: return "PRODUCT";
+      OP_POST:    return "POST";
+      default:    return $sformatf("SPEC source %0d", arg[1:0]);
+    endcase
+  endfunction
+
+  // A gate's enable is next | uses in lane control: next is high in a
+  // start cycle that takes the buffer, and uses from there to the finish
+  // cycle, two cycles before cmd_done. A buffer that the command leaves
+  // alone must see no gated edge from the edge after the command reaches
+  // the port register to the edge that raises cmd_done, with no cycles
+  // allowed at either end. Reset, when every gate is open, is outside.
+  logic [2:0]  gate_op;
+  logic [40:0] gate_arg;
+  logic        gate_pending  = 1'b0;
+  logic        gate_watching = 1'b0;
+  logic [1:0]  gate_used;
+  string       gate_command;
+  int          pulses_a      = 0;
+  int          pulses_b      = 0;
+  int          gate_commands = 0;
+  int          gate_wrong    = 0;
+
+  always @(posedge dut.clk_a) begin
+    if (gate_watching) begin
+      pulses_a++;
+    end
+  end
+
+  always @(posedge dut.clk_b) begin
+    if (gate_watching) begin
+      pulses_b++;
+    end
+  end
+
+  task automatic check_gate(string buffer, bit used, int pulses);
+    if (!used && pulses != 0) begin
+      if (gate_wrong < 5) begin
+        $display("  %s: buffer %s unused, but its gate gave %0d clock edges", gate_command, buffer, pulses);
+      end
+      gate_wrong++;
+    end
+    if (used && pulses == 0) begin
+      if (gate_wrong < 5) begin
+        $display("  %s: buffer %s in use, but its gate stayed closed", gate_command, buffer);
+      end
+      gate_wrong++;
+    end
+  endtask
+
+  // Windows open and close on the falling edge, away from the gated edges
+  always @(negedge core_clk) begin
+    if (gate_watching && cmd_done) begin
+      gate_watching = 1'b0;
+      gate_commands++;
+      check_gate("A", gate_used[0], pulses_a);
+      check_gate("B", gate_used[1], pulses_b);
+    end
+    if (gate_pending) begin
+      gate_pending = 1'b0;
+      if (!gate_watching) begin
+        gate_watching = 1'b1;
+        gate_used     = buffers_used(gate_op, gate_arg);
+        gate_command  = command_name(gate_op, gate_arg);
+        pulses_a      = 0;
+        pulses_b      = 0;
+      end
+    end
+  end
+
+  task automatic report_gates();
+    if (gate_commands == 0) begin
+      $display("  clock gates: no command watched");
+      gate_wrong++;
+    end
+    $display("  clock gates: %0d commands, %0d wrong", gate_commands, gate_wrong);
+    errors += gate_wrong;
+  endtask
+
+  // ----------------------------------------------------------------------
   // Commands
   // ----------------------------------------------------------------------
 
@@ -182,6 +283,9 @@ module lane_tb;
     command_cycle  = cycle;
     @(posedge core_clk);
     cmd_valid     <= 1'b0;
+    gate_op        = op;
+    gate_arg       = arg;
+    gate_pending   = 1'b1;
   endtask
 
   task automatic finish(string name);
@@ -442,6 +546,7 @@ module lane_tb;
     end
 
     repeat (20) @(posedge core_clk);
+    report_gates();
     if (errors == 0) begin
       $display("PASS %s", test);
       $finish;
