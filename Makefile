@@ -16,6 +16,7 @@ include tests/unit/phasor/phasor.mk
 include tests/unit/shell/shell.mk
 include tests/unit/search/search.mk
 include tests/survivors/survivors.mk
+include tests/proofs/proofs.mk
 include flow/flow.mk
 include flow/kit.mk
 include flow/eco.mk

@@ -161,3 +161,124 @@ inside the design, which the bench cannot do, since the same bench runs
 on the flat netlists at gate level. The six bench runs take 34.6 s
 together on a loaded machine, against sign-off's 40 s, which leaves
 little room for a longer run.
+
+Unit tests for the survivors
+============================
+
+Six of the nine survivors now have a unit test that fails on them. The
+tests reach the lane's clock gates and SRAM wrappers by hierarchical
+reference, so they run on the RTL only. The sign-off mutant check still
+runs the top-level bench alone and still counts these mutants as
+survivors.
+
+``make survivors`` (``tests/survivors/run_survivors.py``) applies each
+mutant of the next table by a one-line text change to a copy of the
+tree under ``build/survivors``, builds the unit bench, and runs the
+unit test, which must fail with a verdict line. A copy that does not
+build, a time-out or a run without a verdict is an error. The driver
+was seen to give an error for an original text that does not match and
+for a copy that does not compile, and a survivor for a change inside a
+comment, with a non-zero exit in each case.
+
+The next table gives each mutant, the test that catches it, and the
+line it failed with in the CI run at commit 70158e3 (92 s for the six
+rows).
+
+=======  ==========================================  ===============  =====================================================
+Mutant   Change                                      Test             Failure
+=======  ==========================================  ===============  =====================================================
+lane 16  ``phasor_rotate`` sine bit 15 at 0          ``unit-phasor``  64,884 errors in 131,072 lookups of 64 tables
+lane 98  ``spec_of_a`` compare at 1                  ``unit-lane``    SPEC source 1: buffer A's gate gave 1,027 edges
+top 0    ``spec_of_b`` compare at 1                  ``unit-lane``    SPEC source 0: buffer B's gate gave 1,027 edges
+top 1    SPEC ``done`` compare at 0                  ``unit-lane``    no ``cmd_done`` within 20,000 cycles in
+                                                                      ``spec_buffer`` and ``spec_kernel``
+top 3    ``word_free`` at 1                          ``unit-packer``  a word completed under an open request and
+                                                                      toggled the request (656 errors)
+top 9    bank 3 write enable at 1                    ``unit-fft``     bank 3 written 5,632 times, bank map 2,816
+=======  ==========================================  ===============  =====================================================
+
+The tests are as follows.
+
+- ``unit-phasor`` looks up all 2,048 indices in 64 tables of
+  full-range words (one of edge values, the others random), against the
+  rule of the specification, Section 3.2. The eighth wave has no sine
+  part of 2^15 or more, which is why the top-level bench cannot see lane
+  mutant 16. The test showed that a part of -32768 is negated to itself,
+  since the turn does not saturate. The specification now says so, and
+  the test leaves that value out.
+- The lane bench counts the edges of each working buffer's gated clock
+  from the edge after a command reaches the port register to the edge
+  that raises ``cmd_done``. A buffer that the command does not use must
+  get none, and a buffer in use must get some.
+- ``unit-lane`` sends SPEC to the lane module, which is the RTL of lane
+  2 at the top, so the lost ``done`` stops the lane.
+- ``unit-packer`` runs the sample packer alone with a core that
+  acknowledges up to 18 edges late. Every acknowledged word must equal
+  the 16 samples sent for it, the held word must not change under an
+  open request, and a word that completes under an open request must be
+  dropped without a toggle.
+- ``unit-fft`` counts the writes at each bank's SRAM pins (chip enable
+  with write enable) in each stage against the bank map, 256 a bank and
+  stage. Its older checks of a write enable without chip enable and of
+  the total write count also fail on top mutant 9.
+
+Proofs for the other three survivors
+====================================
+
+Lane mutants 93, 94 and 95 change no output that the lane captures.
+Each is shown so by a proof on a miter of the RTL module and a copy
+with the mutant applied (``make survivor-proofs``, SymbiYosys with z3 or
+Yices, 21 s at 70158e3 plus these files). Every run ends in a proof or a
+counterexample, and a run without an answer within 600 s fails.
+
+=======  ================================  =========================================================  ==========================
+Mutant   Change                            Proved                                                     Rests on
+=======  ================================  =========================================================  ==========================
+lane 93  ``index_valid`` reset lost        After three reset cycles from one arbitrary state (but     Reset of at least three
+                                           ``index_valid``), every register of the two chirp          cycles (specification,
+                                           generators is equal, and equal states stay equal with      Section 6.3)
+                                           equal outputs while ``rst_n`` is high. ``consume`` is low
+                                           from the second reset cycle on, proved on ``acq_lane``
+lane 95  ``valid_odd`` reset lost          After three reset cycles every register of the two load    Reset of at least three
+                                           passes is equal but ``odd_low``, which is rewritten alike  cycles
+                                           before any buffer B write, and with ``rst_n`` high all
+                                           outputs are equal and ``b_wdata`` is equal whenever
+                                           ``b_ce`` is set
+lane 94  ``a_high`` load enable at 1       From any state after the first reset edge, the product     Multipliers modelled (see
+                                           pass with lane control and its gates writes equal words    below)
+                                           whenever ``we`` is set, with equal ``ce``, ``we``, ``row``
+                                           and ``done``, by k-induction with 15 proved lemmas
+=======  ================================  =========================================================  ==========================
+
+Two of the claims first put to the solver were false, and the
+counterexamples corrected the earlier reading of this record. For mutant
+93, a ``consume`` high in the last reset cycle leaves ``index_valid`` set,
+so the proof needs the lane's own ``consume``, which comes from a reset
+port register. For mutant 95, the stray ``valid_odd[8]`` of reset cycles
+2 and 3 loads a product word into ``odd_low``, which has no reset; the
+earlier note of a stray request at buffer B's closed gate does not
+describe it. A two-cycle reset is enough for mutant 93 and too short for
+mutant 95.
+
+``make survivor-proofs-faults`` runs the bad inputs, each of which must
+end in a counterexample on the named assertion: a one-cycle window and
+a free ``consume`` for mutant 93, a two-cycle window and an ``odd_low``
+claimed equal for mutant 95, a real change of each register's next
+state, ``a_high`` loading the wrong half for mutant 94, and a planted
+miter that leaves one register out of the comparison. All end as
+expected (52 s).
+
+What the proofs leave out:
+
+- No solver showed two multiplier copies equal within 10 minutes, so in
+  the proof of mutant 94 the original's multiplier results are free and
+  the mutant's copy them when both took the same operands. A BMC run
+  shows that the operand registers follow the selects, and a netlist
+  check that the results follow the operands by three stages without
+  feedback.
+- That LOAD and POST take only results of the operands they selected
+  was read from the RTL and is not proved.
+- For mutant 95, that the stray ``b_ce`` in reset never reaches a bank
+  rests on reading the working buffer, whose request register is reset.
+- The RTL's own simulation checks are left out of the proofs with
+  ``SYNTHESIS`` defined, since they expect a bench driving the lane.

@@ -39,6 +39,7 @@ sources_group() {
   step unit_shell      make unit-shell
   step unit_search     make unit-search
   step survivors       make survivors
+  step survivor_proofs make survivor-proofs survivor-proofs-faults
   step signoff_bench   signoff run signoff/dunker_acq.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
 }
 
@@ -66,7 +67,7 @@ top=$!
 wait $sources $lane $top
 cat "$log_dir/sources.out" "$log_dir/lane.out" "$log_dir/top.out"
 
-expected="model_check unit_fft unit_lane unit_packer unit_phasor unit_shell unit_search survivors signoff_bench
+expected="model_check unit_fft unit_lane unit_packer unit_phasor unit_shell unit_search survivors survivor_proofs signoff_bench
           lane_place lane_early lane_floorplan top_synth top_early"
 passed=0
 failed=0

@@ -117,11 +117,18 @@ in `signoff/pending` with their figures.
   ECO lane needs a second round to keep its 5 ps margin (+0.5 ps after
   the first round, +5.1 ps after the second). The what-if's figure is an
   estimate of the first round, not of the routed lane.
-- **Mutant survivors.** The survivors are analysed in `runs/mutants.rst`;
-  none has a new test, since none changes a trace at the register port,
-  the interrupt or the scan outputs in any bench run, and a check at the
-  SRAM pins or clock-gate enables would have to reach inside the design.
-  The six bench runs take 34.6 s of sign-off's 40 s.
+- **Mutant survivors.** Sign-off's mutant check passes at both levels
+  but runs the top-level bench alone, which leaves nine survivors
+  (`runs/mutants.rst`). Six of them are now caught by unit tests, three
+  of which reach the lane's clock gates and SRAM pins by hierarchical
+  reference and so run on the RTL only. `make survivors` shows it by
+  applying each one to a copy of the tree (6 of 6 caught at 70158e3). The other three change no captured output, which proofs on
+  a miter of each module and its mutant show (`make survivor-proofs`);
+  two rest on the three-cycle reset, and one on a model of the
+  multipliers that is itself checked only in part.
+- **Table words of -32768.** The phasor lookup does not saturate, so a
+  table part of -32768 written by software is negated to itself
+  (specification, Section 3.2). The eighth-wave table holds none.
 - **Size against the estimates.** The lane is 47,025 cells at synthesis
   against the plan's estimate of 26,000, within the locked limit of 1.5
   times 52,000 (the specification, Section 7.4).
@@ -151,7 +158,9 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make signoff` | Both levels to GDS, the kit update and the ECO of both levels, `signoff run` at the four configurations, the project's own checks on the frozen and the ECO databases, and the hand-off folder (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq acq_lane_eco dunker_acq_eco"` records those configurations' figures); 5 h 10 min from an empty build folder in sign-off run 12 |
 | `make model-check` | Reference-model checks, among them the bank-schedule walk |
 | `make cases` | Regenerates the testbench vectors and fails if they differ from the commit |
-| `make unit` | Unit tests of the FFT engine, the lane, the top shell and the search core |
+| `make unit` | Unit tests of the FFT engine, the lane, the sample packer, the phasor lookup, the top shell and the search core |
+| `make survivor-proofs` | Proofs that lane survivors 93, 94 and 95 change no captured output (`make survivor-proofs-faults` must see each bad input fail) |
+| `make survivors` | Each sign-off mutant survivor of `tests/survivors/survivors.tsv` applied to a copy of the tree, where its unit test must fail |
 | `make gds LEVEL=acq_lane` | Lane flow to GDS: synthesis, floorplan, power grid, scan and placement, clock tree, global and detailed routing, fill, the repair stage with new wires, the threshold-voltage swaps, extraction, GDS |
 | `make views` | Lane abstract, timing models and mean clock latency for the top, from the routed lane |
 | `make gds LEVEL=dunker_acq` | Top flow to GDS on the lane's views |
