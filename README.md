@@ -54,8 +54,8 @@ What is signed off and what is open:
   the sign-off drop analysis draws each lane's whole current at one node
   of the top's grid. The project's `ir-cells` check stands in and passes
   (below). The same holds for the ECO top. Signoff 1.6d was tried again
-  in runs 10 to 12, and once more on run 11's databases with the drop
-  check alone, with the same result.
+  in runs 10 to 12, and with the drop check alone on the databases of
+  runs 11 and 12, with the same result.
 - The project's clocks check passes on the frozen and on the ECO
   databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
   clock trunk, lane H and upper tree levels are routed on M6 and M7,
@@ -138,12 +138,12 @@ in `signoff/pending` with their figures.
   `smp_clk` 239.5 ps and 35.7 ps, `reg_clk` 154.4 ps and 34.5 ps,
   sign-off run 12, equal to run 11's).
 
-CI (`.ci/run`, from a clean clone with an empty HOME) passed 11 of 11
-steps at 0497245 in 721 s and at d60a75f in 639 s. The first is the
-release commit a321f6e with a run record and document changes only, and
-the later commits change only documents, run records, a layout picture,
-the recorded figures and the pending list, so the flow and checks are
-those of the release commit.
+CI (`.ci/run`, from a clean clone with an empty HOME) passed 14 of 14
+steps at 70158e3 in 746 s and 15 of 15 at 524105d in 810 s. The commits
+after the release commit a321f6e add unit tests, the survivor driver and
+proofs (with their CI steps), a sentence of the specification and
+documents; the RTL, flow and sign-off checks are those of the release
+commit, so release 1.3's figures stand.
 
 ## Building and testing
 
