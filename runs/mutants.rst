@@ -166,19 +166,20 @@ Unit tests for the survivors
 ============================
 
 Six of the nine survivors now have a unit test that fails on them. The
-tests reach the lane's clock gates and SRAM wrappers by hierarchical
-reference, so they run on the RTL only. The sign-off mutant check still
-runs the top-level bench alone and still counts these mutants as
-survivors.
+lane bench's gate monitor and the FFT bench's write count reach the
+lane's clock gates and SRAM wrappers by hierarchical reference, so they
+run on the RTL only. The sign-off mutant check still runs the top-level
+bench alone and still counts these mutants as survivors.
 
 ``make survivors`` (``tests/survivors/run_survivors.py``) applies each
 mutant of the next table by a one-line text change to a copy of the
 tree under ``build/survivors``, builds the unit bench, and runs the
 unit test, which must fail with a verdict line. A copy that does not
-build, a time-out or a run without a verdict is an error. The driver
-was seen to give an error for an original text that does not match and
-for a copy that does not compile, and a survivor for a change inside a
-comment, with a non-zero exit in each case.
+build, a time-out or a run without a verdict is an error. At e5f0461 the
+driver gave an error for an original text that does not match and for
+a copy that does not compile, and a survivor for a change inside a
+comment (``sample_packer.sv`` line 77), with a non-zero exit in each
+case, from a table kept outside the repository.
 
 The next table gives each mutant, the test that catches it, and the
 line it failed with in the CI run at commit 70158e3 (92 s for the six
