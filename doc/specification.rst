@@ -800,6 +800,17 @@ own cells are expected to drop about 8 mV (1.2%), against their share of
 1.7%. Sign-off run 10 measured 1.495% on the worst rail, with the top at
 237.65 mW where this estimate took 204.6 mW.
 
+The sign-off drop analysis of the top feeds each M5 power strap of a
+lane at the strap's middle, so each strap's share of the lane's current,
+about 3 mA, runs along 5 um of 0.12 um M5 (about 19 ohm) to the two
+nearest landings, and the lane's node reads 44.5 mV on VSS. The lane's
+current in fact enters along the straps through its cells. The project's
+``ir-spread`` check runs the same analysis with each strap cut into
+pieces centred on the landings, and judges the top's own cells against
+1.7% and the lane's entry node, added to the lane's own drop, against
+2.5%. On the databases of sign-off run 12 it reads 1.333% for the top's
+own cells and 0.518% at the lanes' entry, 1.072% with the lane's drop.
+
 7.8 Hold at the SRAM inputs
 ---------------------------
 

@@ -206,6 +206,15 @@ the routed, extracted lane while a worst slack stood inside the margin.
 Its second round resized seven cells and added one buffer, and the
 routed lane read +5.1 ps.
 
+Drop spread run 1 (``ir_spread_r1.rst``) traced the top's sign-off
+drop figure to the analysis drawing each lane strap's current at the
+strap's middle node, and ran the project's ``ir-spread`` check (commit
+808e84a) on sign-off run 12's databases. With the lane's pins cut into
+pieces at the landings the top's own cells drop 1.333% and the lanes'
+entry nodes 0.518%, 1.072% with the lane's own drop (ECO top 1.343% and
+1.082%), and with one piece a strap the check gives the sign-off run's
+figures. The run has no row in the table above, which holds timing.
+
 The layout pictures are the flow's own images (``flow/image.tcl``), all
 from sign-off run 11 but ``acq_lane_eco.png``, which is from sign-off
 run 12 (the other images of run 12 equal run 11's byte for byte), the
