@@ -136,6 +136,10 @@ The findings of the first review are listed in the next table.
        against 1.7%, and 2.049% with the lane's drop added against 2.5%.
        All three pass. At commit 693da75 (top routing run 6) the top had
        read 2.17% and 2.79%, before the bump array was derived again.
+       Drop spread run 1 ran the project's ``ir-spread`` check, which
+       draws the lane's current along its straps at the landings, on
+       the databases of sign-off run 12: the top's own cells 1.333% and
+       the lanes' entry 0.518%, 1.072% with the lane's drop.
    * - R14
      - The insertion split left no room for the lane port driver and the
        kit update.
