@@ -150,11 +150,14 @@ in `signoff/pending` with their figures.
   sign-off run 12, equal to run 11's).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 14 of 14
-steps at 70158e3 in 746 s and 15 of 15 at 524105d in 810 s. The commits
-after the release commit a321f6e add unit tests, the survivor driver and
-proofs (with their CI steps), a sentence of the specification and
-documents; the RTL, flow and sign-off checks are those of the release
-commit, so release 1.3's figures stand.
+steps at 70158e3 in 746 s, and 15 of 15 at 524105d in 810 s and at
+17a9952 in 821 s. The commits after the release commit a321f6e add unit
+tests, the survivor driver and proofs (with their CI steps), the
+project check `ir-spread` (run on the release's databases in drop
+spread run 1, and part of `make signoff` from 808e84a on), sentences of
+the specification and documents. The RTL and the flow are those of the
+release commit, so release 1.3's figures stand; `make signoff` has not
+yet been run at a commit that holds `ir-spread`.
 
 ## Building and testing
 
