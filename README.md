@@ -56,9 +56,10 @@ What is signed off and what is open:
   the lane's node. The project's `ir-cells` check stands in and passes
   (below), and so does the project's `ir-spread` check, the same analysis
   with the lane's pins cut into pieces at the landings, on this
-  release's databases (drop spread run 1, `runs/ir_spread_r1.rst`). The same holds for the ECO top. Signoff 1.6d was tried again
-  in runs 10 to 12, and with the drop check alone on the databases of
-  runs 11 and 12, with the same result.
+  release's databases (drop spread run 1, `runs/ir_spread_r1.rst`).
+  The same holds for the ECO top. Signoff 1.6d was tried again in runs
+  10 to 12, and with the drop check alone on the databases of runs 11
+  and 12, with the same result.
 - The project's clocks check passes on the frozen and on the ECO
   databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
   clock trunk, lane H and upper tree levels are routed on M6 and M7,
