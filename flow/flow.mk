@@ -75,7 +75,7 @@ SOURCES_route     := flow/route.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_fix       := flow/fix.tcl flow/extract.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_eco       := flow/eco.tcl flow/extract.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
 SOURCES_final     := flow/final.tcl flow/clock.tcl $(FLOW_COMMON) $(LEVEL_SDC)
-SOURCES_views     := flow/views.tcl $(FLOW_COMMON) constraints/acq_lane.func.sdc
+SOURCES_views     := flow/views.tcl flow/lane_pins.tcl $(FLOW_COMMON) constraints/acq_lane.func.sdc signoff/acq_lane.sources.toml
 STAMP_DIR         := $(LEVEL_DIR)/stamps
 
 define write_sum

@@ -57,5 +57,6 @@ set file [open $view_dir/acq_lane_$corner_name.latency_range w]
 puts $file [format "%.1f %.1f" [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 close $file
 if {$corner eq "SS"} {
+  source flow/lane_pins.tcl
   write_abstract_lef -bloat_occupied_layers $view_dir/acq_lane.lef
 }

@@ -158,7 +158,6 @@ eco_top_chain() {
   step eco_shares        make check-shares $ECO_CHECKS
   step eco_ir            make check-ir $ECO_CHECKS
   step eco_ir_cells      make check-ir-cells $ECO_CHECKS
-  step eco_ir_spread     make check-ir-spread $ECO_CHECKS
   step handoff           make handoff
 }
 eco_top_chain &
@@ -184,7 +183,6 @@ step clocks            make check-clocks CHECKS_INPUTS=signoff
 step shares            make check-shares CHECKS_INPUTS=final
 step ir                make check-ir CHECKS_INPUTS=signoff
 step ir_cells          make check-ir-cells CHECKS_INPUTS=signoff
-step ir_spread         make check-ir-spread CHECKS_INPUTS=signoff
 step cap_whatif        make check-cap-whatif CHECKS_INPUTS=final
 step checks_faults     make checks-faults
 
@@ -200,9 +198,9 @@ join $eco_top_pid
 steps="lane_gds lane_views kit eco_lane eco_lane_views lane_signoff eco_lane_signoff
   top_gds sources_check sources_fault eco_top eco_top_signoff eco_banned eco_macros_lane
   eco_macros_top eco_macros_fault eco_scan_lane eco_scan_top eco_flat_timing eco_clocks
-  eco_shares eco_ir eco_ir_cells eco_ir_spread handoff top_signoff scan_lane scan_top scan_fault
+  eco_shares eco_ir eco_ir_cells handoff top_signoff scan_lane scan_top scan_fault
   reset_check reset_fault reset_pulse pulse_fault flat_timing clocks shares ir ir_cells
-  ir_spread cap_whatif checks_faults"
+  cap_whatif checks_faults"
 passed=0
 failed=0
 failed_names=()

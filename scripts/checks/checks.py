@@ -384,87 +384,6 @@ def ir_cells(arguments):
 
 
 # ----------------------------------------------------------------------
-# Static IR drop with the lanes' current along their straps
-# ----------------------------------------------------------------------
-
-# The sign-off analysis draws a lane's current at the middle node of each
-# of its M5 power pins, 5 um of 0.12 um M5 from the nearest top landings.
-# This check runs the same analysis in its own session with the lane's
-# pins cut into pieces centred on the landings, the same instance power
-# and feed points, and judges the top's own cells against 1.7%, and each
-# lane's node, the drop where its current enters the top's grid, added
-# to the lane's own figure against 2.5%.
-def ir_spread(arguments):
-    name = "ir-spread"
-    limit = f"top<={IR_TOP_SHARE_PCT:g}%,lane_entry+lane<={IR_DROP_MAX_PCT:g}%"
-    try:
-        with open(arguments.lane_report) as stream:
-            lane = json.load(stream)
-    except (OSError, ValueError) as error:
-        return not_run(name, f"acq_lane: {error}", limit)
-    figures = lane.get("figures", {}) if lane.get("top") == "acq_lane" else {}
-    lane_drop, lane_power = figures.get("ir_drop_pct"), figures.get("power_mw")
-    for key, value in (("ir_drop_pct", lane_drop), ("power_mw", lane_power)):
-        if not isinstance(value, (int, float)) or isinstance(value, bool) or value <= 0:
-            return not_run(name, f"{arguments.lane_report} has no acq_lane figure {key}", limit)
-    blocks = [b for b in (arguments.blocks or "").split(",") if b]
-    if not blocks:
-        return not_run(name, "no block instances named", limit)
-    power = Path(arguments.top_report).parent / "power" / "instances.tsv"
-    if not power.exists():
-        return not_run(name, f"no instance power {power}", limit)
-
-    root = Path(arguments.out)
-    variables = {"CHECK_ODB": arguments.top_odb, "SPREAD_POWER": str(power),
-                 "SPREAD_SOURCES": arguments.sources, "SPREAD_LANE_W": f"{lane_power / 1000.0:.9e}",
-                 "SPREAD_PITCH_UM": f"{arguments.pitch:g}"}
-    jobs = {net: (lambda n=net: run_session("openroad", SCRIPTS / "ir_spread.tcl", root / n,
-                                            dict(variables, SPREAD_NET=n)))
-            for net in ("VDD", "VSS")}
-    try:
-        results = run_all(jobs, arguments.threads)
-    except CannotRun as error:
-        return not_run(name, error, limit)
-
-    supply = arguments.supply
-    worst_cells, worst_entry = {}, {}
-    for net in ("VDD", "VSS"):
-        figures = results[net]
-        print(f"dunker_acq {net}: {figures['straps']:.0f} lane straps in {figures['pieces']:.0f} pieces, "
-              f"{figures['power_mw']:.2f} mW, {figures['feed_points']:.0f} feed points")
-        path = root / net / f"{net}.voltage.csv"
-        try:
-            with open(path, newline="") as stream:
-                rows = list(csv.DictReader(stream))
-        except OSError as error:
-            return not_run(name, f"{net}: {error}", limit)
-        cell, entry = None, {}
-        for row in rows:
-            try:
-                instance, volts = row["Instance"], float(row["Voltage"])
-            except (KeyError, TypeError, ValueError):
-                return not_run(name, f"{path}: unread row {row}", limit)
-            drop = (supply - volts) if net == "VDD" else volts
-            if instance in blocks:
-                entry[instance] = max(drop, entry.get(instance, drop))
-            elif cell is None or drop > cell[0]:
-                cell = (drop, instance)
-        missing = sorted(set(blocks) - set(entry))
-        if cell is None or missing:
-            return not_run(name, f"{path}: no node of {', '.join(missing) or 'any cell'}", limit)
-        worst_cells[net] = 100.0 * cell[0] / supply
-        block = max(entry, key=entry.get)
-        worst_entry[net] = 100.0 * entry[block] / supply
-        print(f"dunker_acq {net}: worst own-cell drop {cell[0] * 1000:.1f} mV ({worst_cells[net]:.3f}%) at {cell[1]}; "
-              f"worst lane entry {entry[block] * 1000:.1f} mV ({worst_entry[net]:.3f}%) at {block}")
-    top = max(worst_cells.values())
-    total = max(worst_entry.values()) + float(lane_drop)
-    print(f"acq_lane: worst static drop {lane_drop:.3f}% ({arguments.lane_report})")
-    return verdict(name, top <= IR_TOP_SHARE_PCT and total <= IR_DROP_MAX_PCT,
-                   f"top={top:.3f}%,lane_entry+lane={total:.3f}%", limit)
-
-
-# ----------------------------------------------------------------------
 # Capacitance what-if
 # ----------------------------------------------------------------------
 
@@ -654,7 +573,7 @@ def banned(arguments):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("check", choices=["flat-timing", "clocks", "shares", "ir", "ir-cells", "ir-spread",
+    parser.add_argument("check", choices=["flat-timing", "clocks", "shares", "ir", "ir-cells",
                                           "cap-whatif", "banned"])
     parser.add_argument("--out", default="build/checks/run")
     parser.add_argument("--threads", type=int, default=1)
@@ -665,13 +584,11 @@ def main():
     parser.add_argument("--ir-dir", help="the top's sign-off ir folder, with NET.voltage.csv")
     parser.add_argument("--blocks", help="instances of hardened blocks, comma-separated")
     parser.add_argument("--supply", type=float, default=0.7)
-    parser.add_argument("--sources", default="signoff/dunker_acq.sources.toml", help="the top's feed points")
-    parser.add_argument("--pitch", type=float, default=10.8, help="length of a lane pin piece, um")
     parser.add_argument("--lane-netlist")
     parser.add_argument("--top-netlist")
     arguments = parser.parse_args()
     handlers = {"flat-timing": flat_timing, "clocks": clocks, "shares": shares, "ir": ir, "ir-cells": ir_cells,
-                "ir-spread": ir_spread, "cap-whatif": cap_whatif, "banned": banned}
+                "cap-whatif": cap_whatif, "banned": banned}
     sys.exit(handlers[arguments.check](arguments))
 
 

@@ -72,12 +72,12 @@ export CHECK_LANE_NETLIST CHECK_TOP_NETLIST CHECK_LANE_SPEF_slow CHECK_LANE_SPEF
        CHECK_SDC_shift CHECK_SDC_acq_lane CHECK_SDC_dunker_acq CHECK_LANE_LIB_slow \
        CHECK_LANE_LIB_fast CHECK_CAP_SCALE CHECK_LIBERTY_DIR CHECK_RAISED_RULES
 
-.PHONY: checks check-flat-timing check-clocks check-shares check-ir check-ir-cells check-ir-spread \
+.PHONY: checks check-flat-timing check-clocks check-shares check-ir check-ir-cells \
         check-cap-whatif check-banned checks-faults check-flat-timing-fault check-clocks-fault \
-        check-shares-fault check-ir-fault check-ir-cells-fault check-ir-spread-fault check-cap-whatif-fault \
+        check-shares-fault check-ir-fault check-ir-cells-fault check-cap-whatif-fault \
         check-banned-fault
 
-checks: check-flat-timing check-clocks check-shares check-ir check-ir-cells check-ir-spread check-cap-whatif \
+checks: check-flat-timing check-clocks check-shares check-ir check-ir-cells check-cap-whatif \
         check-banned
 
 # ----------------------------------------------------------------------
@@ -134,10 +134,6 @@ check-ir-cells:
 
 # The same analysis in a session of the project's own, with each lane's
 # current drawn along its straps next to the top's landings
-check-ir-spread:
-	$(CHECKS_RUN) ir-spread --out $(CHECKS_DIR)/ir_spread --threads 2 --top-odb $(CHECK_TOP_ODB) \
-	  --top-report $(CHECK_TOP_REPORT) --lane-report $(CHECK_LANE_REPORT) --blocks $(CHECK_BLOCKS)
-
 check-cap-whatif: $(CHECK_SEQ_LIBS) $(CHECK_RAISED_RULES)
 	$(CHECKS_RUN) cap-whatif --out $(CHECKS_DIR)/cap_whatif --threads $(CHECKS_THREADS) \
 	  --lane-odb $(CHECK_LANE_ODB) --top-odb $(CHECK_TOP_ODB)
@@ -166,7 +162,7 @@ define expect_failure
 endef
 
 checks-faults: check-flat-timing-fault check-clocks-fault check-shares-fault check-ir-fault check-ir-cells-fault \
-               check-ir-spread-fault check-cap-whatif-fault check-banned-fault
+               check-cap-whatif-fault check-banned-fault
 
 # The lane's cmd_valid input net at 2,000 times its capacitance, in every
 # lane: the slack must fall below -200 ps.
@@ -226,15 +222,6 @@ ir_nodes = mkdir -p $(IR_CELL_CASES)/$(1) && for n in VDD VSS; do \
   printf 'Instance,Terminal,Layer,X location,Y location,Voltage\nu_lane0,%s,M5,74.4,103.6,%s\n_1_,%s,M1,10.0,10.0,%s\n_2_,%s,M1,20.0,20.0,%s\n' \
     $$n $$( [ $$n = VDD ] && echo 0.66 || echo 0.04 ) $$n $$( [ $$n = VDD ] && echo 0.695 || echo 0.005 ) \
     $$n $$( [ $$n = VDD ] && echo $(2) || echo $(3) ) > $(IR_CELL_CASES)/$(1)/$$n.voltage.csv; done
-
-# One piece a strap draws each lane's current at the middle of its straps,
-# as the sign-off analysis does, and the lane entry must then fail.
-CHECK_SPREAD_FAULT_ODB ?= $(BUILD_DIR)/dunker_acq/final.odb
-
-check-ir-spread-fault:
-	$(call expect_failure,$(CHECKS_RUN) ir-spread --out $(FAULT_DIR)/ir_spread --threads 2 --pitch 400 \
-	  --top-odb $(CHECK_SPREAD_FAULT_ODB) --top-report $(CHECK_TOP_REPORT) --lane-report $(CHECK_LANE_REPORT) \
-	  --blocks $(CHECK_BLOCKS),ir-spread-whole,^CHECK ir-spread FAIL top=)
 
 check-ir-cells-fault:
 	@mkdir -p $(IR_CASES) $(IR_CELL_CASES)
