@@ -292,15 +292,20 @@ Top, lanes' single nodes            1.7%   3.557% VDD, 6.359% VSS      Sign-off 
 Top, own cells (``ir-cells``)       1.7%   1.495% worst rail           Sign-off run 10
 Own cells and lane, summed          2.5%   2.049%                      Sign-off run 10
 ECO top, own cells, and summed      1.7%   1.503%, 2.065% summed       Sign-off run 10
+Top, lane pins at the landings      1.7%   1.333% VDD, 1.130% VSS      Lane pins run 1 (trial)
 Top, own cells, probe               1.7%   8.73 mV VDD, 8.42 mV VSS    Top trial run 8
 Top, own cells, old 11 by 9 array   1.7%   2.17% worst rail            Top rebuild run 6
 ==================================  =====  ==========================  ==========================
 
-The sign-off drop analysis draws each lane's whole current (49.4 mW in
-sign-off run 10) at
-one node of the top's grid, where the top's worst figures stand. The
-``ir-cells`` check reads the same run without the lane nodes, and the
-lane's own run judges the drop from its landings.
+The top's drop analysis draws a hardened block's current at the middle
+of each of its pin shapes. The lane's abstract therefore gives each M5
+supply strap as one shape a landing (425 shapes on VDD and 400 on VSS),
+each reaching halfway to the next landing of its rail, so that the top
+takes the lane's current at the landings where the lane's own analysis
+feeds it. An integrator who places the lane under another grid must cut
+the pins at that grid's landings, or the top's figure is taken at each
+shape's middle. Until release 1.3 the abstract gave one shape a strap,
+and the top's figures in the table above were those shapes' middle nodes.
 
 8. Kit update and ECO
 =====================

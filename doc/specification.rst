@@ -590,7 +590,12 @@ lane at a pitch of 10.8 um, with VDD at 2.7 um and VSS at 8.1 um from the
 lane's south edge in lane coordinates, the same in all four orientations.
 The lane's own drop analysis is fed at exactly these landing points, so
 that the drop along its M5 straps between landings is counted in the
-lane's share. M8 and M9 carry a mesh fed at the flip-chip bump sites.
+lane's share. The lane's abstract gives each M5 strap as one pin shape a
+landing, reaching halfway to the next landing of its rail, because the
+top's drop analysis draws a block's current at the middle of each pin
+shape. The top then takes the lane's current at the landings, where the
+lane's analysis feeds it. M8 and M9 carry a mesh fed at the flip-chip
+bump sites.
 
 7.4 Size against the plan
 -------------------------
@@ -800,16 +805,13 @@ own cells are expected to drop about 8 mV (1.2%), against their share of
 1.7%. Sign-off run 10 measured 1.495% on the worst rail, with the top at
 237.65 mW where this estimate took 204.6 mW.
 
-The sign-off drop analysis of the top feeds each M5 power strap of a
-lane at the strap's middle, so each strap's share of the lane's current,
-about 3 mA, runs along 5 um of 0.12 um M5 (about 19 ohm) to the two
-nearest landings, and the lane's node reads 44.5 mV on VSS. The lane's
-current in fact enters along the straps through its cells. The project's
-``ir-spread`` check runs the same analysis with each strap cut into
-pieces centred on the landings, and judges the top's own cells against
-1.7% and the lane's entry node, added to the lane's own drop, against
-2.5%. On the databases of sign-off run 12 it reads 1.333% for the top's
-own cells and 0.518% at the lanes' entry, 1.072% with the lane's drop.
+Until release 1.3 the lane's abstract gave each M5 strap as one shape,
+and the top's drop analysis fed each strap's share of the lane's
+current, about 3 mA, at the strap's middle, 5 um of 0.12 um M5 (about
+19 ohm) from the two nearest landings. The lane's node then read 44.5 mV
+on VSS. With the strap cut at the landings (Section 7.3), the same
+analysis on the databases of sign-off run 12 reads 1.333% on VDD and
+1.130% on VSS, both at the top's own cells (lane pins run 1).
 
 7.8 Hold at the SRAM inputs
 ---------------------------

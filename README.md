@@ -50,16 +50,16 @@ What is signed off and what is open:
 
 - The lane `acq_lane` is **signed off** on the frozen kit and, after its
   kit-update ECO, on the updated kit.
-- The top `dunker_acq` is open only on its static drop, a `tool:` item:
-  the sign-off drop analysis draws each lane strap's current at the
-  strap's middle, 5 um of thin M5 from the top's landings, and reports
-  the lane's node. The project's `ir-cells` check stands in and passes
-  (below), and so does the project's `ir-spread` check, the same analysis
-  with the lane's pins cut into pieces at the landings, on this
-  release's databases (drop spread run 1, `runs/ir_spread_r1.rst`).
-  The same holds for the ECO top. Signoff 1.6d was tried again in runs
-  10 to 12, and with the drop check alone on the databases of runs 11
-  and 12, with the same result.
+- In release 1.3 the top `dunker_acq` is open only on its static drop:
+  the sign-off drop analysis draws a block's current at the middle of
+  each pin shape, and the lane's abstract gave each M5 strap as one
+  shape, 5 um of thin M5 from the top's landings. The project's
+  `ir-cells` check stood in and passed (below). The same holds for the
+  ECO top. From commit 1f2792d the lane's abstract gives each strap as
+  one shape a landing; the sign-off drop check alone on release 1.3's top
+  with the lane's pins cut that way passes, 1.333% and 1.130% against
+  1.7% (lane pins run 1, `runs/lane_pins_r1.rst`). No `make signoff`
+  run has yet been made at that commit.
 - The project's clocks check passes on the frozen and on the ECO
   databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
   clock trunk, lane H and upper tree levels are routed on M6 and M7,
@@ -97,7 +97,7 @@ its `signoff run` and the project's checks.
 | Clock insertion | 600 ps; 340 ps to a lane port, 210 ps inside a lane | 464.9 ps; lane ports 251.3 ps; 196.1 ps inside | 468.6 ps; lane ports 254.2 ps; 200.3 ps inside | project `clocks` check |
 | Clock skew, flat | 100 ps | 81.1 ps (slow), 75.9 ps (fast) | 82.9 ps (slow), 77.3 ps (fast) | project `clocks` check |
 | Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top own cells 1.495%, 2.049% summed; tool nodes 3.557% and 6.359% | Lane 0.562%; top own cells 1.503%, 2.065% summed; tool nodes 3.576% and 6.395% | sign-off `ir`; project `ir-cells` |
-| Static IR drop, lane current along its straps | as above | top cells 1.333%, lane entry 0.518%, 1.072% summed | top cells 1.343%, lane entry 0.521%, 1.082% summed | project `ir-spread`, drop spread run 1 on run 12's databases |
+| Static IR drop, lane pins cut at the landings | 1.7% in the top | 1.333% VDD, 1.130% VSS (trial on run 12's top) | not run | sign-off `ir` alone, lane pins run 1 at 1f2792d's abstract |
 | Routing, DRC, LVS | no marker | clean at both levels | clean at both levels | sign-off `routing`, `drc`, `lvs` |
 | Scan shift | every chain shifts | 4 of 4 lane, 22 of 22 top chains | 4 of 4 and 22 of 22 | `make scan-shift` |
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
@@ -110,20 +110,13 @@ its `signoff run` and the project's checks.
 The items below are open, each with its reason; the sign-off misses stand
 in `signoff/pending` with their figures.
 
-- **Top supply drop.** `tool:` the sign-off drop analysis feeds each of
-  a lane's 25 M5 straps a rail at the strap's middle, so each strap's
-  share (about 3 mA) runs along 5 um of 0.12 um M5 to two landings and
-  the lane's node reads 44.5 mV; the pending rows quote the tool's
-  current and voltage lines. The lane's current in fact enters along the
-  straps at 425 VDD and 400 VSS landings, whose drop the lane's own run
-  judges. Two project checks stand in: `ir-cells` (the top's own cells in
-  the sign-off run) and `ir-spread` (the same analysis with the lane's
-  pins cut into pieces at the landings: top cells 1.333%, lane entry
-  0.518%, 1.072% with the lane's drop, on sign-off run 12's databases at
-  808e84a; with one piece a strap it gives the tool's figures). The
-  `ir-spread` figures come from a run of the check on the release's
-  databases, not yet from a `make signoff` run. The summed project check
-  `ir` reads the tool's figure and fails for the same reason.
+- **Top supply drop.** Release 1.3's sign-off of both tops is open on
+  the static drop, read at the middle of each lane strap (`tool:` rows
+  in that release's pending list), and the summed project check `ir`
+  fails with it; `ir-cells` passes. Commit 1f2792d cuts the lane's
+  supply pins at the landings in its abstract and removes the three
+  rows, on the strength of a trial of the drop check alone (lane pins
+  run 1). A `make signoff` run at that commit is needed to close it.
 - **What-if against the routed ECO.** The kit what-if judges the ECO
   stage's first repair before routing (lane +2.0 ps), while the routed
   ECO lane needs a second round to keep its 5 ps margin (+0.5 ps after
@@ -153,12 +146,12 @@ in `signoff/pending` with their figures.
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 14 of 14
 steps at 70158e3 in 746 s, and 15 of 15 at 524105d in 810 s and at
 17a9952 in 821 s. The commits after the release commit a321f6e add unit
-tests, the survivor driver and proofs (with their CI steps), the
-project check `ir-spread` (run on the release's databases in drop
-spread run 1, and part of `make signoff` from 808e84a on), sentences of
-the specification and documents. The RTL and the flow are those of the
-release commit, so release 1.3's figures stand; `make signoff` has not
-yet been run at a commit that holds `ir-spread`.
+tests, the survivor driver and proofs (with their CI steps), sentences
+of the specification and documents, and at 1f2792d the lane's abstract
+with its supply pins cut at the landings. The project check `ir-spread`
+(808e84a) was removed again at 1f2792d, since with the pins in pieces
+its analysis is the sign-off one. The RTL is the release commit's, and
+the flow differs only in the lane's abstract.
 
 ## Building and testing
 
@@ -183,7 +176,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | `make sources-check` | The committed feed points against those of the built grid (`make sources-check-fault` must see a moved point fail) |
 | `make scan-shift LEVEL=acq_lane` | Scan shift through every chain of a level's final netlist |
 | `make reset-check` | Four-state reset check of the top RTL |
-| `make checks` | Flat timing, clock insertion and skew, SLVT share and utilization, summed IR drop, the top's own-cell drop (`ir-cells`), the top's drop with the lanes' current along their straps (`ir-spread`), capacitance what-if |
+| `make checks` | Flat timing, clock insertion and skew, SLVT share and utilization, summed IR drop, the top's own-cell drop (`ir-cells`), capacitance what-if |
 | `make checks-faults` | Each of those checks on a planted fault, which it must fail |
 | `make reset-pulse` | Short reset pulses in each domain, judged at each synchronizer (`make reset-pulse-fault` must fail) |
 | `make kit` | The kit update: updated Liberty, cell LEF, extraction rules and layer RC under `build/kit` |
