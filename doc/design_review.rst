@@ -136,7 +136,7 @@ The findings of the first review are listed in the next table.
        against 1.7%, and 2.049% with the lane's drop added against 2.5%.
        All three pass. At commit 693da75 (top routing run 6) the top had
        read 2.17% and 2.79%, before the bump array was derived again.
-       From 1f2792d the lane's abstract gives its supply pins as one
+       From bdc8a67 the lane's abstract gives its supply pins as one
        shape a landing, so that the top's analysis also takes the lane's
        current at the landings. The sign-off drop check alone on sign-off
        run 12's top with the pins cut that way reads 1.333% and 1.130%

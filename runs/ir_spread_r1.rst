@@ -102,5 +102,5 @@ leaves the shapes of a frozen master in place when one is destroyed
 (lane pins run 1, ``lane_pins_r1.rst``). The figures above were
 therefore made with each strap's whole shape beside its 17 pieces (900
 shapes on the two rails), and the fault target with the whole shape
-twice. The check was removed at 1f2792d, when the lane's abstract itself
+twice. The check was removed at bdc8a67, when the lane's abstract itself
 began to give the supply pins in pieces.

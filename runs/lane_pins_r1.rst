@@ -14,7 +14,7 @@ analysis fed each strap's share of the lane's current 5 um of thin M5
 away from the top's landings, and the lane's node read 3.557% on VDD and
 6.359% on VSS in sign-off run 12.
 
-Commit 1f2792d writes the abstract with each strap cut into one shape a
+Commit bdc8a67 writes the abstract with each strap cut into one shape a
 landing (``flow/lane_pins.tcl``, sourced by ``flow/views.tcl``). The
 landings are read from the lane's committed feed points, which the flow
 generates from the top's power grid and ``make sources-check`` compares
@@ -85,5 +85,12 @@ master therefore held each whole strap beside its pieces (900 shapes on
 the two rails), and so did the masters of drop spread run 1, whose
 ``ir-spread`` figures and fault target were made the same way. The whole
 shape took a share of the strap's current at its middle. The new
-abstract holds the pieces alone, and sign-off run 13, the first
-``make signoff`` at 1f2792d, is the run that judges it.
+abstract holds the pieces alone, and a ``make signoff`` run at a commit
+that holds the change is the run that judges it.
+
+Commit 1f2792d, whose message describes the change, holds only the new
+script and the removal of ``ir_spread.tcl``. The rest (``views.tcl``
+sourcing the script, the make rules and steps, the pending list) was
+left unstaged and landed at bdc8a67. A ``make signoff`` started at
+1f2792d was stopped after its lane views, which still gave whole straps,
+and CI's pass at 1f2792d is of that partial state.

@@ -55,7 +55,7 @@ What is signed off and what is open:
   each pin shape, and the lane's abstract gave each M5 strap as one
   shape, 5 um of thin M5 from the top's landings. The project's
   `ir-cells` check stood in and passed (below). The same holds for the
-  ECO top. From commit 1f2792d the lane's abstract gives each strap as
+  ECO top. From commit bdc8a67 the lane's abstract gives each strap as
   one shape a landing; the sign-off drop check alone on release 1.3's top
   with the lane's pins cut that way passes, 1.333% and 1.130% against
   1.7% (lane pins run 1, `runs/lane_pins_r1.rst`). No `make signoff`
@@ -113,7 +113,7 @@ in `signoff/pending` with their figures.
 - **Top supply drop.** Release 1.3's sign-off of both tops is open on
   the static drop, read at the middle of each lane strap (`tool:` rows
   in that release's pending list), and the summed project check `ir`
-  fails with it; `ir-cells` passes. Commit 1f2792d cuts the lane's
+  fails with it; `ir-cells` passes. Commit bdc8a67 cuts the lane's
   supply pins at the landings in its abstract and removes the three
   rows, on the strength of a trial of the drop check alone (lane pins
   run 1). A `make signoff` run at that commit is needed to close it.
@@ -145,11 +145,12 @@ in `signoff/pending` with their figures.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 14 of 14
 steps at 70158e3 in 746 s, and 15 of 15 at 524105d in 810 s, at
-17a9952 in 821 s and at 1f2792d in 848 s. The commits after the release commit a321f6e add unit
+17a9952 in 821 s and at 1f2792d in 848 s (a commit that holds only part of the
+lane-pin change, `runs/lane_pins_r1.rst`). The commits after the release commit a321f6e add unit
 tests, the survivor driver and proofs (with their CI steps), sentences
-of the specification and documents, and at 1f2792d the lane's abstract
+of the specification and documents, and at bdc8a67 the lane's abstract
 with its supply pins cut at the landings. The project check `ir-spread`
-(808e84a) was removed again at 1f2792d, since with the pins in pieces
+(808e84a) was removed again at bdc8a67, since with the pins in pieces
 its analysis is the sign-off one. The RTL is the release commit's, and
 the flow differs only in the lane's abstract.
 
