@@ -140,7 +140,8 @@ The findings of the first review are listed in the next table.
        shape a landing, so that the top's analysis also takes the lane's
        current at the landings. The sign-off drop check alone on sign-off
        run 12's top with the pins cut that way reads 1.333% and 1.130%
-       against 1.7% (lane pins run 1).
+       against 1.7% (lane pins run 1), and so does the top rebuilt on
+       the new abstract, 1.887% summed with the lane (lane pins run 2).
    * - R14
      - The insertion split left no room for the lane port driver and the
        kit update.

@@ -292,7 +292,8 @@ Top, lanes' single nodes            1.7%   3.557% VDD, 6.359% VSS      Sign-off 
 Top, own cells (``ir-cells``)       1.7%   1.495% worst rail           Sign-off run 10
 Own cells and lane, summed          2.5%   2.049%                      Sign-off run 10
 ECO top, own cells, and summed      1.7%   1.503%, 2.065% summed       Sign-off run 10
-Top, lane pins at the landings      1.7%   1.333% VDD, 1.130% VSS      Lane pins run 1 (trial)
+Top, lane pins at the landings      1.7%   1.333% VDD, 1.130% VSS      Lane pins runs 1 and 2
+Own cells and lane, summed          2.5%   1.887%                      Lane pins run 2
 Top, own cells, probe               1.7%   8.73 mV VDD, 8.42 mV VSS    Top trial run 8
 Top, own cells, old 11 by 9 array   1.7%   2.17% worst rail            Top rebuild run 6
 ==================================  =====  ==========================  ==========================

@@ -811,7 +811,10 @@ current, about 3 mA, at the strap's middle, 5 um of 0.12 um M5 (about
 19 ohm) from the two nearest landings. The lane's node then read 44.5 mV
 on VSS. With the strap cut at the landings (Section 7.3), the same
 analysis on the databases of sign-off run 12 reads 1.333% on VDD and
-1.130% on VSS, both at the top's own cells (lane pins run 1).
+1.130% on VSS, both at the top's own cells (lane pins run 1). The top
+rebuilt on that abstract reads the same in its sign-off, and 1.887%
+summed with the lane's own drop (lane pins run 2). The lanes' entry
+nodes then drop 3.4 mV on VDD and 3.7 mV on VSS.
 
 7.8 Hold at the SRAM inputs
 ---------------------------
@@ -1170,8 +1173,10 @@ surface unit to the sequencer's ``rate[21]``, which holds four banned
 cells. No macro moved, and neither ECO database
 holds a banned cell.
 
-The ECO lane is signed off on the updated kit. The ECO top's sign-off is
-open only on the static drop, the tool item of the frozen top, with the
-project's ``ir-cells`` check passing in its place. Flat timing across
+The ECO lane is signed off on the updated kit. In sign-off run 12 the
+ECO top's sign-off was open only on the static drop, as the frozen
+top's. With the lane's supply pins cut at the landings (Section 7.3) the
+ECO top's sign-off passes, 1.343% against 1.7% and 1.905% summed with
+the ECO lane (lane pins run 2). Flat timing across
 the ECO databases closes at +5.1 ps, and the lane clock ports arrive at
 254.2 ps against the 340 ps budget (251.3 ps frozen).

@@ -97,6 +97,8 @@ signoff_r12 lane       acq_lane    a321f6e   signed off  +6.8 ps    0.0     +5.7
 signoff_r12 top        dunker_acq  a321f6e   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
 signoff_r12 ECO lane   acq_lane    a321f6e   signed off  +5.1 ps    0.0     +6.5 ps    0 DRC     6,264.1 um2
 signoff_r12 ECO top    dunker_acq  a321f6e   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
+lane_pins_r2 top       dunker_acq  0d63526   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
+lane_pins_r2 ECO top   dunker_acq  0d63526   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -214,6 +216,14 @@ pieces at the landings the top's own cells drop 1.333% and the lanes'
 entry nodes 0.518%, 1.072% with the lane's own drop (ECO top 1.343% and
 1.082%), and with one piece a strap the check gives the sign-off run's
 figures. The run has no row in the table above, which holds timing.
+
+Lane pins run 1 (``lane_pins_r1.rst``) cut the lane's supply pins in its
+abstract at the top's landings (commit bdc8a67), so that the top's
+sign-off draws the lane's current there, and the drop check alone on run
+12's top passed. Lane pins run 2 (``lane_pins_r2.rst``) is ``make
+signoff`` at 0d63526 over a copy of run 12's build folder: the top and
+its ECO were rebuilt on the new abstract, and all four configurations
+read SIGNOFF PASS with 39 of 39 project steps. It is not a clean run.
 
 The layout pictures are the flow's own images (``flow/image.tcl``), all
 from sign-off run 11 but ``acq_lane_eco.png``, which is from sign-off

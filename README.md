@@ -58,8 +58,14 @@ What is signed off and what is open:
   ECO top. From commit bdc8a67 the lane's abstract gives each strap as
   one shape a landing; the sign-off drop check alone on release 1.3's top
   with the lane's pins cut that way passes, 1.333% and 1.130% against
-  1.7% (lane pins run 1, `runs/lane_pins_r1.rst`). No `make signoff`
-  run has yet been made at that commit.
+  1.7% (lane pins run 1, `runs/lane_pins_r1.rst`). `make signoff` at
+  0d63526 over a copy of run 12's build folder, which rebuilt the top
+  and its ECO on the new abstract and ran every sign-off configuration
+  and project check (lane pins run 2, `runs/lane_pins_r2.rst`), reads
+  SIGNOFF PASS at all four configurations and 39 of 39 project steps.
+  The top's drop reads 1.333% and 1.130% (ECO top 1.343% and 1.157%),
+  and the summed project check `ir` 1.887% (ECO 1.905%). It was not a
+  clean run, so release 1.3 stands until one is made.
 - The project's clocks check passes on the frozen and on the ECO
   databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
   clock trunk, lane H and upper tree levels are routed on M6 and M7,
@@ -97,7 +103,7 @@ its `signoff run` and the project's checks.
 | Clock insertion | 600 ps; 340 ps to a lane port, 210 ps inside a lane | 464.9 ps; lane ports 251.3 ps; 196.1 ps inside | 468.6 ps; lane ports 254.2 ps; 200.3 ps inside | project `clocks` check |
 | Clock skew, flat | 100 ps | 81.1 ps (slow), 75.9 ps (fast) | 82.9 ps (slow), 77.3 ps (fast) | project `clocks` check |
 | Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top own cells 1.495%, 2.049% summed; tool nodes 3.557% and 6.359% | Lane 0.562%; top own cells 1.503%, 2.065% summed; tool nodes 3.576% and 6.395% | sign-off `ir`; project `ir-cells` |
-| Static IR drop, lane pins cut at the landings | 1.7% in the top | 1.333% VDD, 1.130% VSS (trial on run 12's top) | not run | sign-off `ir` alone, lane pins run 1 at 1f2792d's abstract |
+| Static IR drop, lane pins cut at the landings | 2.5% a rail (0.8% lane, 1.7% top) | top 1.333% VDD, 1.130% VSS; 1.887% summed with the lane | top 1.343% VDD, 1.157% VSS; 1.905% summed with the ECO lane | sign-off `ir`, project `ir` and `ir-cells` in lane pins run 2 (0d63526, kept build folder) |
 | Routing, DRC, LVS | no marker | clean at both levels | clean at both levels | sign-off `routing`, `drc`, `lvs` |
 | Scan shift | every chain shifts | 4 of 4 lane, 22 of 22 top chains | 4 of 4 and 22 of 22 | `make scan-shift` |
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
@@ -110,13 +116,14 @@ its `signoff run` and the project's checks.
 The items below are open, each with its reason; the sign-off misses stand
 in `signoff/pending` with their figures.
 
-- **Top supply drop.** Release 1.3's sign-off of both tops is open on
-  the static drop, read at the middle of each lane strap (`tool:` rows
-  in that release's pending list), and the summed project check `ir`
-  fails with it; `ir-cells` passes. Commit bdc8a67 cuts the lane's
-  supply pins at the landings in its abstract and removes the three
-  rows, on the strength of a trial of the drop check alone (lane pins
-  run 1). A `make signoff` run at that commit is needed to close it.
+- **Clean sign-off run of the current flow.** Release 1.3's sign-off of
+  both tops is open on the static drop, read at the middle of each lane
+  strap (`tool:` rows in that release's pending list), and its summed
+  project check `ir` fails with it. From bdc8a67 the lane's abstract
+  cuts its supply pins at the landings, and lane pins run 2 passes at
+  every configuration and project check, but over a kept build folder.
+  A `make signoff` from a clean clone with an empty build folder has not
+  yet been made at a commit that holds the change.
 - **What-if against the routed ECO.** The kit what-if judges the ECO
   stage's first repair before routing (lane +2.0 ps), while the routed
   ECO lane needs a second round to keep its 5 ps margin (+0.5 ps after
