@@ -153,7 +153,8 @@ in `signoff/pending` with their figures.
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 14 of 14
 steps at 70158e3 in 746 s, and 15 of 15 at 524105d in 810 s, at
 17a9952 in 821 s and at 1f2792d in 848 s (a commit that holds only part of the
-lane-pin change, `runs/lane_pins_r1.rst`), and at 705051c in 976 s. The commits after the release commit a321f6e add unit
+lane-pin change, `runs/lane_pins_r1.rst`), at 705051c in 976 s and at dacc526 in
+667 s. The commits after the release commit a321f6e add unit
 tests, the survivor driver and proofs (with their CI steps), sentences
 of the specification and documents, and at bdc8a67 the lane's abstract
 with its supply pins cut at the landings. The project check `ir-spread`
