@@ -142,6 +142,8 @@ The findings of the first review are listed in the next table.
        run 12's top with the pins cut that way reads 1.333% and 1.130%
        against 1.7% (lane pins run 1), and so does the top rebuilt on
        the new abstract, 1.887% summed with the lane (lane pins run 2).
+       Sign-off run 13, a clean ``make signoff`` with that abstract,
+       passes the drop check of every level with the same figures.
    * - R14
      - The insertion split left no room for the lane port driver and the
        kit update.

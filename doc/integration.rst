@@ -26,10 +26,9 @@ from the west edge (the 2.16 um core margin and a 3.24 um strip of port
 buffers), the east lanes mirror them, the lanes are 7.02 um apart north
 to south, and the south lanes sit above a 10.26 um band that carries the
 clock trunk. At the workload the top with its four lanes draws 238.75 mW
-and one lane 49.70 mW after the kit-update ECO (sign-off run 10 at 4efbc28,
-release 1.1). The lane is signed off before and after the ECO; the top
-is open on its static drop, a tool item with its stand-in passing
-(Section 10).
+and one lane 49.70 mW after the kit-update ECO (sign-off run 13 at
+0e1fcd1, release 1.4). Both levels are signed off before and after the
+ECO.
 
 2. Pins and their edges
 =======================
@@ -286,14 +285,13 @@ The measured drops are given in the next table.
 ==================================  =====  ==========================  ==========================
 Level and figure                    Limit  Measured                    Run
 ==================================  =====  ==========================  ==========================
-Lane                                0.8%   0.554%                      Sign-off run 10
-Lane after the kit ECO              0.8%   0.562%                      Sign-off run 10
-Top, lanes' single nodes            1.7%   3.557% VDD, 6.359% VSS      Sign-off run 10
-Top, own cells (``ir-cells``)       1.7%   1.495% worst rail           Sign-off run 10
-Own cells and lane, summed          2.5%   2.049%                      Sign-off run 10
-ECO top, own cells, and summed      1.7%   1.503%, 2.065% summed       Sign-off run 10
-Top, lane pins at the landings      1.7%   1.333% VDD, 1.130% VSS      Lane pins runs 1 and 2
-Own cells and lane, summed          2.5%   1.887%                      Lane pins run 2
+Lane                                0.8%   0.554%                      Sign-off run 13
+Lane after the kit ECO              0.8%   0.562%                      Sign-off run 13
+Top                                 1.7%   1.333% VDD, 1.130% VSS      Sign-off run 13
+Top and lane, summed                2.5%   1.887%                      Sign-off run 13
+ECO top                             1.7%   1.343% VDD, 1.157% VSS      Sign-off run 13
+ECO top and ECO lane, summed        2.5%   1.905%                      Sign-off run 13
+Top, one lane pin shape a strap     1.7%   3.557% VDD, 6.359% VSS      Sign-off run 12
 Top, own cells, probe               1.7%   8.73 mV VDD, 8.42 mV VSS    Top trial run 8
 Top, own cells, old 11 by 9 array   1.7%   2.17% worst rail            Top rebuild run 6
 ==================================  =====  ==========================  ==========================
@@ -306,7 +304,8 @@ takes the lane's current at the landings where the lane's own analysis
 feeds it. An integrator who places the lane under another grid must cut
 the pins at that grid's landings, or the top's figure is taken at each
 shape's middle. Until release 1.3 the abstract gave one shape a strap,
-and the top's figures in the table above were those shapes' middle nodes.
+and the top's figure was read at those shapes' middle nodes (the row of
+sign-off run 12 in the table above).
 
 8. Kit update and ECO
 =====================
@@ -414,25 +413,17 @@ level's three SPEF files are copies of its one extraction with the
 updated rules. The SDC files read the sign-off tool's SDC helpers at
 their first line for ``at_mean_arrival``, so a timer without those
 helpers needs each port's reference register set by hand. ``make
-handoff`` needs both ECO databases, and in sign-off run 10 it wrote the
+handoff`` needs both ECO databases, and in sign-off run 13 it wrote the
 folder's 22 files.
 
 10. Open items
 ==============
 
-The first two items are the rows of the sign-off pending list.
+The sign-off pending list is empty. The items below stay open.
 
-- The top's drop reads 3.557% on VDD and 6.359% on VSS against 1.7% at
-  the lanes' single nodes, a tool item whose stand-in, the ``ir-cells``
-  check, passes at 1.495% for the top's own cells and 2.049% summed with
-  the lane (sign-off run 10; 1.503% and 2.065% at the ECO top). The
-  summed project check reads 6.913% (6.956% after the ECO) for the same
-  reason.
-- The kit what-if failed in sign-off run 10 under its former criterion,
-  the frozen slack with the swaps (lane -59.0 ps, top -1.2 ps), which the
-  ECO closed in the same run (lane +0.5 ps, top +20.1 ps). It now judges
-  setup after the ECO stage's repair, which passes on the same databases
-  (lane +2.0 ps, top +21.0 ps, kit what-if run 2).
+- The kit what-if judges setup after the ECO stage's first repair
+  round, before routing (lane +2.0 ps, top +21.0 ps), not the routed ECO
+  lane, which needs a second round to keep its 5 ps margin.
 - The top is 425.95 by 378.54 um against the plan's 396 by 345 um, and
   the lane holds 47,025 cells at synthesis against the plan's 26,000.
 

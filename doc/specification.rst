@@ -814,7 +814,8 @@ analysis on the databases of sign-off run 12 reads 1.333% on VDD and
 1.130% on VSS, both at the top's own cells (lane pins run 1). The top
 rebuilt on that abstract reads the same in its sign-off, and 1.887%
 summed with the lane's own drop (lane pins run 2). The lanes' entry
-nodes then drop 3.4 mV on VDD and 3.7 mV on VSS.
+nodes then drop 3.4 mV on VDD and 3.7 mV on VSS. Sign-off run 13, a
+clean build with that abstract, gives the same figures.
 
 7.8 Hold at the SRAM inputs
 ---------------------------
@@ -1150,9 +1151,9 @@ ECO's sizing recovers as it does the swaps.
 9.7 ECO results
 ---------------
 
-Sign-off run 12 carried its own frozen databases through the update. The
-next table gives the ECO stage's timing with the updated extraction, in
-ps.
+Sign-off runs 12 and 13 each carried their own frozen databases through
+the update, with equal results. The next table gives the ECO stage's
+timing with the updated extraction, in ps.
 
 =====================================  ==========  =========
 State                                  Slow setup  Fast hold
@@ -1173,10 +1174,11 @@ surface unit to the sequencer's ``rate[21]``, which holds four banned
 cells. No macro moved, and neither ECO database
 holds a banned cell.
 
-The ECO lane is signed off on the updated kit. In sign-off run 12 the
-ECO top's sign-off was open only on the static drop, as the frozen
-top's. With the lane's supply pins cut at the landings (Section 7.3) the
-ECO top's sign-off passes, 1.343% against 1.7% and 1.905% summed with
-the ECO lane (lane pins run 2). Flat timing across
+Both ECO levels are signed off on the updated kit in sign-off run 13.
+In sign-off run 12 the ECO top's sign-off was open only on the static
+drop, as the frozen top's. With the lane's supply pins cut at the
+landings (Section 7.3) the ECO top's sign-off passes, 1.343% against
+1.7% and 1.905% summed with the ECO lane (lane pins run 2 and sign-off
+run 13). Flat timing across
 the ECO databases closes at +5.1 ps, and the lane clock ports arrive at
 254.2 ps against the 340 ps budget (251.3 ps frozen).

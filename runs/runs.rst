@@ -99,6 +99,10 @@ signoff_r12 ECO lane   acq_lane    a321f6e   signed off  +5.1 ps    0.0     +6.5
 signoff_r12 ECO top    dunker_acq  a321f6e   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
 lane_pins_r2 top       dunker_acq  0d63526   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
 lane_pins_r2 ECO top   dunker_acq  0d63526   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
+signoff_r13 lane       acq_lane    0e1fcd1   signed off  +6.8 ps    0.0     +5.7 ps    0 DRC     6,259.9 um2
+signoff_r13 top        dunker_acq  0e1fcd1   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
+signoff_r13 ECO lane   acq_lane    0e1fcd1   signed off  +5.1 ps    0.0     +6.5 ps    0 DRC     6,264.1 um2
+signoff_r13 ECO top    dunker_acq  0e1fcd1   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -225,11 +229,33 @@ signoff`` at 0d63526 over a copy of run 12's build folder: the top and
 its ECO were rebuilt on the new abstract, and all four configurations
 read SIGNOFF PASS with 39 of 39 project steps. It is not a clean run.
 
-The layout pictures are the flow's own images (``flow/image.tcl``), all
-from sign-off run 11 but ``acq_lane_eco.png``, which is from sign-off
-run 12 (the other images of run 12 equal run 11's byte for byte), the
-lane's reduced to 64 colours by ImageMagick's
-``convert``. ``acq_lane_place.png`` and ``dunker_acq_place.png`` show
+Sign-off run 13 (``signoff_r13.rst``) is release 1.4, a clean ``make
+signoff`` at 0e1fcd1 with the lane's pins cut at the landings. Every
+level reads SIGNOFF PASS, on the frozen and on the updated kit, and 39
+of 39 project steps pass. Its netlists and DEFs equal run 12's, and its
+top's drop equals lane pins run 2's.
+
+CI (``.ci/run`` in a clean clone, with PATH alone and an empty HOME)
+passed at the commits of the next table.
+
+========  ==========  =======
+Commit    Steps       Time
+========  ==========  =======
+70158e3   14 of 14    746 s
+524105d   15 of 15    810 s
+17a9952   15 of 15    821 s
+1f2792d   15 of 15    848 s
+705051c   15 of 15    976 s
+dacc526   15 of 15    667 s
+0e1fcd1   15 of 15    713 s
+========  ==========  =======
+
+The layout pictures are the flow's own images (``flow/image.tcl``). The
+top's four are from sign-off run 13, whose top images show the lane's
+supply pins in pieces. The lane's are from sign-off run 11
+(``acq_lane_eco.png`` from run 12), and runs 12 and 13 drew the same
+lane images byte for byte. The lane's and the top's power grid are
+reduced to 64 colours by ImageMagick's ``convert``. ``acq_lane_place.png`` and ``dunker_acq_place.png`` show
 each level after placement, ``acq_lane_route.png`` and
 ``dunker_acq_route.png`` after the repair stage, ``dunker_acq_pdn.png``
 the top's power grid, and ``acq_lane_eco.png`` and ``dunker_acq_eco.png``

@@ -8,64 +8,42 @@ rate hypothesis, in four Doppler bins at once. The design has a top level,
 `dunker_acq`, and a lane partition, `acq_lane`, which is hardened once and
 placed four times. It targets the ASAP7 kit at 1.1 GHz at the slow corner.
 
-![Top level after the kit-update ECO, sign-off run 11 (equal to run 12's)](runs/dunker_acq_eco.png)
+![Top level after the kit-update ECO, sign-off run 13](runs/dunker_acq_eco.png)
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the review of the plan is in
 `doc/design_review.rst`, the reference model is described in
 `doc/model.rst`, and the integration notes are in `doc/integration.rst`.
 
-## Status: release 1.3
+## Status: release 1.4
 
-Release 1.3 is commit **a321f6e**. Its figures come from **sign-off run
-12** (`runs/signoff_r12.rst`): `make signoff` from a clean clone of that
+Release 1.4 is commit **0e1fcd1**. Its figures come from **sign-off run
+13** (`runs/signoff_r13.rst`): `make signoff` from a clean clone of that
 commit with an empty build folder, which built both levels to GDS, ran
 the kit update and the ECO of both levels, `signoff run` at the four
 configurations (frozen and ECO, lane and top) and every project check,
-and wrote the hand-off folder, in 5 h 10 min. It differs from sign-off
-run 11 (release 1.2, a79b7f4) only in the lane's ECO, which now runs a
-second repair round on the routed lane and keeps +5.1 ps in place of
-+0.5 ps (kit ECO run 4, `runs/kit_eco_r4.rst`). The other figures in
-the table below equal run 11's.
+and wrote the hand-off folder, in 4 h 55 min.
 
 ```
 SIGNOFF PASS acq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF OPEN dunker_acq (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF PASS dunker_acq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 SIGNOFF PASS acq_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF OPEN dunker_acq_eco (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
-37 passed, 2 failed   (failed steps: eco_ir ir)
+SIGNOFF PASS dunker_acq_eco: 31 passed; not applicable: antenna, rebuilt, faults
+39 passed, 0 failed
 ```
 
-The run was made without `SIGNOFF_RECORD`, so each configuration's
-`record` item compared its figures with `runs/signoff.csv` and passed,
-one passed item more than in run 11. The ECO lane's timing figures in
-that file were then renewed from the run's build with `--only timing
---record`.
+Both levels are **signed off**, on the frozen kit and, after the
+kit-update ECO, on the updated kit. Release 1.4 differs from release 1.3
+(a321f6e, sign-off run 12) only in the lane's abstract, which gives each
+M5 supply strap as one pin shape a landing of the top's grid (commit
+bdc8a67, `runs/lane_pins_r1.rst`). The sign-off drop analysis draws a
+block's current at the middle of each of its pin shapes. With one shape
+a strap, it fed each strap's share of the lane's current 5 um of thin
+M5 away from the top's landings, and both tops of release 1.3 were open
+on the static drop (3.557% and 6.359%). The netlists and DEFs of all
+four databases equal run 12's, and so does every figure of the table
+below but the top's drop.
 
-The failed project steps are `ir` and `eco_ir`, the summed drop, which
-reads the tool's lane node; the stand-in `ir-cells` passes at both. The
-hand-off command is `make handoff`; the run wrote its 22 files.
-
-What is signed off and what is open:
-
-- The lane `acq_lane` is **signed off** on the frozen kit and, after its
-  kit-update ECO, on the updated kit.
-- In release 1.3 the top `dunker_acq` is open only on its static drop:
-  the sign-off drop analysis draws a block's current at the middle of
-  each pin shape, and the lane's abstract gave each M5 strap as one
-  shape, 5 um of thin M5 from the top's landings. The project's
-  `ir-cells` check stood in and passed (below). The same holds for the
-  ECO top. From commit bdc8a67 the lane's abstract gives each strap as
-  one shape a landing; the sign-off drop check alone on release 1.3's top
-  with the lane's pins cut that way passes, 1.333% and 1.130% against
-  1.7% (lane pins run 1, `runs/lane_pins_r1.rst`). `make signoff` at
-  0d63526 over a copy of run 12's build folder, which rebuilt the top
-  and its ECO on the new abstract and ran every sign-off configuration
-  and project check (lane pins run 2, `runs/lane_pins_r2.rst`), reads
-  SIGNOFF PASS at all four configurations and 39 of 39 project steps.
-  The top's drop reads 1.333% and 1.130% (ECO top 1.343% and 1.157%),
-  and the summed project check `ir` 1.887% (ECO 1.905%). It was not a
-  clean run, so release 1.3 stands until one is made.
 - The project's clocks check passes on the frozen and on the ECO
   databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
   clock trunk, lane H and upper tree levels are routed on M6 and M7,
@@ -81,7 +59,7 @@ The RTL is frozen at commit 9452cc9; the changes after it are listed with
 their reasons in the specification, Section 8.
 
 The next table gives the targets of the specification against sign-off
-run 12 at a321f6e: the frozen databases and the ECO databases, each with
+run 13 at 0e1fcd1: the frozen databases and the ECO databases, each with
 its `signoff run` and the project's checks.
 
 | Target | Specification | Frozen | After the kit-update ECO | Source |
@@ -102,8 +80,7 @@ its `signoff run` and the project's checks.
 | SLVT share | at most 35% of cells | Lane 12.5%, top 13.1% | Lane 3.3%, top 4.3% | project `shares` check |
 | Clock insertion | 600 ps; 340 ps to a lane port, 210 ps inside a lane | 464.9 ps; lane ports 251.3 ps; 196.1 ps inside | 468.6 ps; lane ports 254.2 ps; 200.3 ps inside | project `clocks` check |
 | Clock skew, flat | 100 ps | 81.1 ps (slow), 75.9 ps (fast) | 82.9 ps (slow), 77.3 ps (fast) | project `clocks` check |
-| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top own cells 1.495%, 2.049% summed; tool nodes 3.557% and 6.359% | Lane 0.562%; top own cells 1.503%, 2.065% summed; tool nodes 3.576% and 6.395% | sign-off `ir`; project `ir-cells` |
-| Static IR drop, lane pins cut at the landings | 2.5% a rail (0.8% lane, 1.7% top) | top 1.333% VDD, 1.130% VSS; 1.887% summed with the lane | top 1.343% VDD, 1.157% VSS; 1.905% summed with the ECO lane | sign-off `ir`, project `ir` and `ir-cells` in lane pins run 2 (0d63526, kept build folder) |
+| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top 1.333% VDD, 1.130% VSS; 1.887% summed | Lane 0.562%; top 1.343% VDD, 1.157% VSS; 1.905% summed | sign-off `ir`; project `ir` and `ir-cells` |
 | Routing, DRC, LVS | no marker | clean at both levels | clean at both levels | sign-off `routing`, `drc`, `lvs` |
 | Scan shift | every chain shifts | 4 of 4 lane, 22 of 22 top chains | 4 of 4 and 22 of 22 | `make scan-shift` |
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
@@ -113,17 +90,9 @@ its `signoff run` and the project's checks.
 
 ## Open items
 
-The items below are open, each with its reason; the sign-off misses stand
-in `signoff/pending` with their figures.
+The items below are open, each with its reason. The sign-off pending
+list, `signoff/pending`, is empty.
 
-- **Clean sign-off run of the current flow.** Release 1.3's sign-off of
-  both tops is open on the static drop, read at the middle of each lane
-  strap (`tool:` rows in that release's pending list), and its summed
-  project check `ir` fails with it. From bdc8a67 the lane's abstract
-  cuts its supply pins at the landings, and lane pins run 2 passes at
-  every configuration and project check, but over a kept build folder.
-  A `make signoff` from a clean clone with an empty build folder has not
-  yet been made at a commit that holds the change.
 - **What-if against the routed ECO.** The kit what-if judges the ECO
   stage's first repair before routing (lane +2.0 ps), while the routed
   ECO lane needs a second round to keep its 5 ps margin (+0.5 ps after
@@ -148,19 +117,11 @@ in `signoff/pending` with their figures.
   own; their insertion and skew are read from OpenSTA's clock latency
   report that the clocks check writes (after the ECO, slow corner:
   `smp_clk` 239.5 ps and 35.7 ps, `reg_clk` 154.4 ps and 34.5 ps,
-  sign-off run 12, equal to run 11's).
+  sign-off run 13, equal to run 12's).
 
-CI (`.ci/run`, from a clean clone with an empty HOME) passed 14 of 14
-steps at 70158e3 in 746 s, and 15 of 15 at 524105d in 810 s, at
-17a9952 in 821 s and at 1f2792d in 848 s (a commit that holds only part of the
-lane-pin change, `runs/lane_pins_r1.rst`), at 705051c in 976 s and at dacc526 in
-667 s. The commits after the release commit a321f6e add unit
-tests, the survivor driver and proofs (with their CI steps), sentences
-of the specification and documents, and at bdc8a67 the lane's abstract
-with its supply pins cut at the landings. The project check `ir-spread`
-(808e84a) was removed again at bdc8a67, since with the pins in pieces
-its analysis is the sign-off one. The RTL is the release commit's, and
-the flow differs only in the lane's abstract.
+CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
+steps at the release commit 0e1fcd1 in 713 s, beside the first minutes
+of sign-off run 13. Earlier passes are listed in `runs/runs.rst`.
 
 ## Building and testing
 
@@ -172,7 +133,7 @@ sign-off command `signoff`, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | The continuous-integration steps (`scripts/ci_steps.sh`), also run by `.ci/run` |
-| `make signoff` | Both levels to GDS, the kit update and the ECO of both levels, `signoff run` at the four configurations, the project's own checks on the frozen and the ECO databases, and the hand-off folder (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq acq_lane_eco dunker_acq_eco"` records those configurations' figures); 5 h 10 min from an empty build folder in sign-off run 12 |
+| `make signoff` | Both levels to GDS, the kit update and the ECO of both levels, `signoff run` at the four configurations, the project's own checks on the frozen and the ECO databases, and the hand-off folder (`scripts/signoff_steps.sh`; `SIGNOFF_RECORD="acq_lane dunker_acq acq_lane_eco dunker_acq_eco"` records those configurations' figures); 4 h 55 min from an empty build folder in sign-off run 13 |
 | `make model-check` | Reference-model checks, among them the bank-schedule walk |
 | `make cases` | Regenerates the testbench vectors and fails if they differ from the commit |
 | `make unit` | Unit tests of the FFT engine, the lane, the sample packer, the phasor lookup, the top shell and the search core |
