@@ -33,10 +33,12 @@ SIGNOFF PASS dunker_acq_eco: 31 passed; not applicable: antenna, rebuilt, faults
 ```
 
 Both levels are **signed off**, on the frozen kit and, after the
-kit-update ECO, on the updated kit. Release 1.4 differs from release 1.3
-(a321f6e, sign-off run 12) only in the lane's abstract, which gives each
-M5 supply strap as one pin shape a landing of the top's grid (commit
-bdc8a67, `runs/lane_pins_r1.rst`). The sign-off drop analysis draws a
+kit-update ECO, on the updated kit. The build of release 1.4 differs
+from that of release 1.3 (a321f6e, sign-off run 12) only in the lane's
+abstract, which gives each M5 supply strap as one pin shape a landing of
+the top's grid (commit bdc8a67, `runs/lane_pins_r1.rst`). The other
+commits between them add unit tests, the survivor driver and proofs with
+their CI steps, and documents. The sign-off drop analysis draws a
 block's current at the middle of each of its pin shapes. With one shape
 a strap, it fed each strap's share of the lane's current 5 um of thin
 M5 away from the top's landings, and both tops of release 1.3 were open
