@@ -236,7 +236,8 @@ of 39 project steps pass. Its netlists and DEFs equal run 12's, and its
 top's drop equals lane pins run 2's.
 
 CI (``.ci/run`` in a clean clone, with PATH alone and an empty HOME)
-passed at the commits of the next table.
+passed at the commits of the next table (a1dfe10 adds the records of
+sign-off run 13 to the release commit).
 
 ========  ==========  =======
 Commit    Steps       Time
@@ -248,6 +249,7 @@ Commit    Steps       Time
 705051c   15 of 15    976 s
 dacc526   15 of 15    667 s
 0e1fcd1   15 of 15    713 s
+a1dfe10   15 of 15    768 s
 ========  ==========  =======
 
 The layout pictures are the flow's own images (``flow/image.tcl``). The
