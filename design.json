@@ -94,6 +94,7 @@
     "plusargs": [
       "+test=workload",
       "+test=live",
+      "+test=live_mode",
       "+test=core_reset",
       "+test=smp_reset",
       "+test=reg_reset",

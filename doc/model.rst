@@ -176,7 +176,7 @@ File                 Contents
 ``info.txt``         The case's signal, registers and expected peaks
 ===================  ==============================================================
 
-The two cases are described in the next table.
+The three cases are described in the next table.
 
 ============  ==================================================================================
 Case          Content
@@ -186,6 +186,9 @@ Case          Content
               3 samples, so lane 1 peaks at hypothesis 1, bin 1203
 ``capture``   8,192 samples for capture, PRN 21 at bin 333, -2 kHz and -300 Hz/s in lane 2, a
               data-bit flip at the code epoch of sample 4429, one hypothesis over two blocks
+``live3``     12,288 samples for a live sweep, PRN 27 at bin 1650, 3 kHz and 250 Hz/s in lane 3,
+              a data-bit flip at the code epoch of sample 11890, one hypothesis over three
+              blocks (``BLOCKS`` = 3)
 ============  ==================================================================================
 
 The ``capture`` case has no ``MODE`` write, because the testbench runs it in
@@ -194,3 +197,8 @@ time runs on from block 0 to block 1 in both, so both give the same
 surfaces and peaks, and the generator fails if the model's two sweeps
 differ. It also fails if lane 1 of ``workload`` misses its true
 hypothesis and bin.
+
+A snapshot sweep holds two blocks, so ``live3`` runs in live mode alone,
+and its expected values are those of the model's live sweep over its three
+blocks in order. Like ``capture`` it has no ``MODE`` write, and the
+generator fails if its lane 3 misses bin 1650.

@@ -25,6 +25,7 @@ KERNEL_UNIT     = 256
 LANE_SPACING    = 500.0
 SURFACE_RANDOM  = 12
 SURFACE_NEAR    = 2
+BLOCK_WORDS     = {2: "two", 3: "three"}
 
 # ----------------------------------------------------------------------
 # Register addresses
@@ -58,6 +59,7 @@ class Case:
     true_lane: int
     true_hyp: int
     hyps: int
+    blocks: int
     rate_step: float
     delay_step: int
     bit_epoch: int
@@ -66,11 +68,14 @@ class Case:
 
 CASES = [
     Case(name="workload", live_capture=False, prn=12, code_phase=1200, doppler=1500.0,
-         doppler_rate=400.0, snr=-8.0, carrier_phase=1.1, true_lane=1, true_hyp=1, hyps=2,
+         doppler_rate=400.0, snr=-8.0, carrier_phase=1.1, true_lane=1, true_hyp=1, hyps=2, blocks=2,
          rate_step=120000.0, delay_step=3 * KERNEL_UNIT + KERNEL_UNIT // 4, bit_epoch=None, seed=101),
     Case(name="capture", live_capture=True, prn=21, code_phase=333, doppler=-2000.0,
-         doppler_rate=-300.0, snr=-10.0, carrier_phase=2.3, true_lane=2, true_hyp=0, hyps=1,
+         doppler_rate=-300.0, snr=-10.0, carrier_phase=2.3, true_lane=2, true_hyp=0, hyps=1, blocks=2,
          rate_step=0.0, delay_step=0, bit_epoch=2, seed=202),
+    Case(name="live3", live_capture=True, prn=27, code_phase=1650, doppler=3000.0,
+         doppler_rate=250.0, snr=-10.0, carrier_phase=0.4, true_lane=3, true_hyp=0, hyps=1, blocks=3,
+         rate_step=0.0, delay_step=0, bit_epoch=5, seed=303),
 ]
 
 
@@ -79,9 +84,15 @@ def carriers(case):
             for lane in range(acq_model.LANES)]
 
 
+# A snapshot sweep reads the two held blocks, so a longer case runs in live
+# mode alone
+def live_only(case):
+    return case.blocks > 2
+
+
 def sweep_config(case, live):
     return acq_model.SweepConfig(
-        prn=case.prn, hyps=case.hyps, blocks=2,
+        prn=case.prn, hyps=case.hyps, blocks=case.blocks,
         rate0=signal.rate_word(case.doppler_rate - case.true_hyp * case.rate_step),
         rate_step=signal.rate_word(case.rate_step),
         delay0=0, delay_step=case.delay_step & 0xFFFFFF,
@@ -89,7 +100,7 @@ def sweep_config(case, live):
 
 
 def samples(case):
-    config = signal.SignalConfig(prn=case.prn, samples=2 * acq_model.BLOCK_SAMPLES,
+    config = signal.SignalConfig(prn=case.prn, samples=case.blocks * acq_model.BLOCK_SAMPLES,
                                  code_phase=case.code_phase, doppler=case.doppler,
                                  doppler_rate=case.doppler_rate, snr=case.snr,
                                  carrier_phase=case.carrier_phase, bit_epoch=case.bit_epoch,
@@ -177,7 +188,8 @@ def info_text(case, config, result):
         f"  data-bit flip      " + ("none" if case.bit_epoch is None else
                                     f"at the code epoch of sample {case.code_phase + 2048 * case.bit_epoch}"),
         f"  noise seed         {case.seed}",
-        f"  samples            {2 * acq_model.BLOCK_SAMPLES}, two blocks, sample 0 starts block 0",
+        f"  samples            {case.blocks * acq_model.BLOCK_SAMPLES}, {BLOCK_WORDS[case.blocks]} blocks, "
+        "sample 0 starts block 0",
         "",
         "Configuration",
         f"  HYPS               {config.hyps}",
@@ -199,7 +211,16 @@ def info_text(case, config, result):
         lines.append(f"  lane {lane}             hypothesis {peak.hypothesis}, bin {peak.bin}, sum {peak.value}")
 
     lines += [""]
-    if case.live_capture:
+    if live_only(case):
+        lines += [
+            f"The samples are for capture in live mode, with BLOCKS = {config.blocks} and "
+            f"HYPS = {config.hyps}.",
+            "A snapshot sweep holds only two blocks, so the expected values are those of",
+            f"the model's live sweep, whose chirp time runs on across all {BLOCK_WORDS[case.blocks]} blocks.",
+            "regs.hex has no MODE write, because the testbench sets MODE.live and",
+            "MODE.capture itself.",
+        ]
+    elif case.live_capture:
         lines += [
             "The samples are for capture. regs.hex has no MODE write, because the case",
             "runs both in live mode (BLOCKS = 2) and in snapshot mode after capture.",
@@ -229,7 +250,7 @@ def info_text(case, config, result):
 
 def make_case(case, folder):
     data = samples(case)
-    config = sweep_config(case, live=False)
+    config = sweep_config(case, live=live_only(case))
     result = acq_model.sweep(config, signal.blocks(data))
     problems = []
 
@@ -239,7 +260,7 @@ def make_case(case, folder):
         problems.append(f"{case.name}: lane {case.true_lane} peaks at hypothesis {peak.hypothesis}, "
                         f"bin {peak.bin}, not {case.true_hyp}, {true_bin}")
 
-    if case.live_capture:
+    if case.live_capture and not live_only(case):
         live = acq_model.sweep(sweep_config(case, live=True), signal.blocks(data))
         if live.peaks != result.peaks or not np.array_equal(live.surfaces, result.surfaces):
             problems.append(f"{case.name}: live and snapshot sweeps differ")
@@ -251,7 +272,7 @@ def make_case(case, folder):
     else:
         write_lines(folder / "play.hex", play_lines(data))
     write_lines(folder / "expect.hex", [f"{peak_word(p):016X}" for p in result.peaks])
-    if case.live_capture:
+    if case.live_capture and not live_only(case):
         # A live sweep of one block a hypothesis, so that a surface is
         # also checked after an odd number of blocks
         single = dataclasses.replace(sweep_config(case, live=True), blocks=1)

@@ -231,15 +231,18 @@ module dunker_acq_tb;
   // Case files
   // ----------------------------------------------------------------------
 
+  localparam int BLOCK_SAMPLES = 4096;
+
   // Bit 32, 48, 64 or 8 of an entry stays set where the file held no word.
   logic [32:0] table_words  [0:255];
   logic [48:0] case_regs    [0:255];
   logic [32:0] case_play    [0:2047];
-  logic [8:0]  case_samples [0:8191];
+  logic [8:0]  case_samples [0:3 * BLOCK_SAMPLES - 1];
   logic [64:0] case_expect  [0:3];
   logic [64:0] case_surface [0:8191];
 
   int          case_reg_count     = 0;
+  int          case_sample_count  = 0;
   int          case_surface_count = 0;
   logic [31:0] case_prn           = 32'd1;
   int          case_hyps          = 1;
@@ -321,8 +324,9 @@ module dunker_acq_tb;
       foreach (case_samples[e])
         if (!case_samples[e][8])
           count++;
-      if (count != 8192)
-        stop_failed($sformatf("%ssamples.hex holds %0d samples, 8192 expected", folder, count));
+      if (count % BLOCK_SAMPLES != 0 || count < 2 * BLOCK_SAMPLES)
+        stop_failed($sformatf("%ssamples.hex holds %0d samples, two or three whole blocks expected", folder, count));
+      case_sample_count = count;
     end
 
     if (!require_file({folder, "expect.hex"}))
@@ -622,7 +626,7 @@ module dunker_acq_tb;
       restart_pending  = 1'b0;
       stream_from_case = 1'b1;
       stream_index     = 0;
-      stream_end       = 8192;
+      stream_end       = case_sample_count;
       stream_active    = 1'b1;
     end
     if (stream_active && (smp_edges + 1) % smp_valid_every == 0) begin
@@ -1040,6 +1044,67 @@ module dunker_acq_tb;
     expect_status(BUSY | DONE | ERRORS, DONE, "after the live sweep");
     check_peaks("live sweep");
     check_surface("live sweep");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: live_mode
+  // ----------------------------------------------------------------------
+
+  // MODE.live is latched at the start, so a write of MODE that clears it
+  // while capture stays on must leave the running sweep as it was: three
+  // contiguous blocks from the first that capture completes.
+  task automatic run_live_mode();
+    longint  start_cycle;
+    realtime start_time;
+    int      base;
+    int      sent;
+    int      block_every;
+    longint  last_sample_cycle;
+
+    load_case("live3");
+    if (case_sample_count < 3 * BLOCK_SAMPLES)
+      stop_failed($sformatf("case live3 holds %0d samples, three blocks needed", case_sample_count));
+    reset_all();
+    setup_case();
+    register_write(ADDR_MODE, MODE_LIVE | MODE_CAPTURE);
+    expect_config("live configuration");
+
+    // The first block comes on every edge, since no search runs before it.
+    // Later blocks come one sample every few edges, so that capture takes at
+    // least BLOCK_LIMIT_CYCLES over each and the search of a block ends
+    // before the next is complete.
+    block_every = int'($ceil(real'(BLOCK_LIMIT_CYCLES) * core_period_ns / (real'(BLOCK_SAMPLES) * smp_period_ns)));
+
+    start_sweep(start_cycle, start_time);
+    base = samples_sent;
+    stream_case(0, case_sample_count);
+
+    // Live cleared, capture left on
+    wait (samples_sent >= base + BLOCK_SAMPLES / 4);
+    register_write(ADDR_MODE, MODE_CAPTURE);
+    sent = samples_sent - base;
+    check(sent < BLOCK_SAMPLES,
+          $sformatf("MODE write completed after %0d samples, later than the first block", sent));
+    expect_register(ADDR_MODE, MODE_CAPTURE, "MODE during the live sweep");
+    expect_status(BUSY | DONE | ERRORS, BUSY, "live sweep after the MODE write");
+
+    wait (samples_sent >= base + BLOCK_SAMPLES);
+    smp_valid_every = block_every;
+
+    wait (samples_sent >= base + 2 * BLOCK_SAMPLES);
+    expect_status(BUSY | DONE | ERRORS, BUSY, "live sweep during its third block");
+
+    wait (samples_sent >= base + case_sample_count || done_irq);
+    last_sample_cycle = core_cycles();
+    wait_done(BLOCK_LIMIT_CYCLES, "live sweep with MODE.live cleared");
+    $display("live sweep of %0d blocks: %0d core cycles from its start, %0d after its last sample",
+             case_sample_count / BLOCK_SAMPLES, done_rise_cycle - start_cycle, done_rise_cycle - last_sample_cycle);
+    check(samples_sent == base + case_sample_count,
+          $sformatf("live sweep ended after %0d of %0d samples", samples_sent - base, case_sample_count));
+    expect_status(BUSY | DONE | ERRORS, DONE, "after the live sweep with MODE.live cleared");
+    expect_register(ADDR_MODE, MODE_CAPTURE, "MODE after the live sweep");
+    check_peaks("live sweep with MODE.live cleared");
+    check_surface("live sweep with MODE.live cleared");
   endtask
 
   // ----------------------------------------------------------------------
@@ -2005,6 +2070,7 @@ module dunker_acq_tb;
     case (test_name)
       "workload":   watchdog_ns = 1.5e6;
       "live":       watchdog_ns = 5.0e6;
+      "live_mode":  watchdog_ns = 5.0e5;
       "core_reset": watchdog_ns = 2.0e6;
       "smp_reset":  watchdog_ns = 2.0e6;
       "reg_reset":  watchdog_ns = 1.0e6;
@@ -2012,8 +2078,8 @@ module dunker_acq_tb;
       default:      stop_failed({"unknown test ", test_name});
     endcase
 
-    // Runs other than live and workload send one sample on every edge of a
-    // 2.5 ns smp_clk to keep them short.
+    // Runs other than live and workload run smp_clk at 2.5 ns, with a sample
+    // on every edge unless the run spaces them, to keep them short.
     if (test_name != "live" && test_name != "workload") begin
       smp_period_ns   = FAST_SMP_NS;
       smp_valid_every = 1;
@@ -2029,6 +2095,7 @@ module dunker_acq_tb;
     case (test_name)
       "workload":   run_workload();
       "live":       run_live();
+      "live_mode":  run_live_mode();
       "core_reset": run_core_reset();
       "smp_reset":  run_smp_reset();
       "reg_reset":  run_reg_reset();

@@ -91,6 +91,7 @@ module dunker_acq (
 
   logic             cfg_live;
   logic             cfg_capture;
+  logic             capture_live;
   logic [5:0]       cfg_prn;
   logic [8:0]       cfg_hyps;
   logic [7:0]       cfg_blocks;
@@ -149,6 +150,7 @@ module dunker_acq (
     .cfg_delay0         (cfg_delay0),
     .cfg_delay_step     (cfg_delay_step),
     .cfg_carrier        (cfg_carrier),
+    .capture_live       (capture_live),
     .start_code         (start_code),
     .start_sweep        (start_sweep),
     .abort              (abort),
@@ -241,7 +243,7 @@ module dunker_acq (
     .packer_word        (packer_word),
     .acknowledge        (packer_acknowledge),
     .packer_hold        (packer_hold),
-    .live               (cfg_live),
+    .live               (capture_live),
     .capture_enable     (cfg_capture),
     .clear_full         (clear_full),
     .play_clear         (play_clear),

@@ -27,6 +27,7 @@ module register_file (
   output logic [23:0]      cfg_delay0,
   output logic [23:0]      cfg_delay_step,
   output logic [3:0][31:0] cfg_carrier,
+  output logic             capture_live,
 
   // Search control
   output logic             start_code,
@@ -214,6 +215,7 @@ module register_file (
   logic config_ok;
   logic code_ok;
   logic live_sweep;
+  logic sweep_running;
   logic abort_requested;
   logic code_pending;
   logic request_code;
@@ -276,21 +278,26 @@ module register_file (
   // Job tracking
   // ----------------------------------------------------------------------
 
-  // live_sweep marks a live sweep that a sample-domain reset must abort.
-  // abort_requested tells a CTRL abort apart from a sample-domain abort,
-  // which the search core reports the same way. code_pending drops when PRN
-  // is written during a CODE job, so that job cannot set code_ok.
+  // sweep_running marks a sweep from its start to its end, and live_sweep
+  // a live one, which a sample-domain reset must abort. abort_requested
+  // tells a CTRL abort apart from a sample-domain abort, which the search
+  // core reports the same way. code_pending drops when PRN is written
+  // during a CODE job, so that job cannot set code_ok.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sweep_running   <= 1'b0;
       live_sweep      <= 1'b0;
       abort_requested <= 1'b0;
       code_pending    <= 1'b0;
       code_ok         <= 1'b0;
     end else begin
-      if (accept_sweep)
-        live_sweep <= cfg_live;
-      else if (done)
-        live_sweep <= 1'b0;
+      if (accept_sweep) begin
+        sweep_running <= 1'b1;
+        live_sweep    <= cfg_live;
+      end else if (done) begin
+        sweep_running <= 1'b0;
+        live_sweep    <= 1'b0;
+      end
 
       if (accept_start)
         abort_requested <= 1'b0;
@@ -309,6 +316,10 @@ module register_file (
       end
     end
   end
+
+  // Capture serves a running sweep in the mode that the sweep latched at
+  // its start; MODE.live reaches it only while no sweep runs.
+  assign capture_live = sweep_running ? live_sweep : cfg_live;
 
   // ----------------------------------------------------------------------
   // Done and errors
