@@ -21,7 +21,7 @@ Port            Dir  Width  Clock      Description
 ``core_rst_n``  in   1      async      Core reset, active low
 ``smp_clk``     in   1                 Sample clock, 16.384 MHz
 ``smp_rst_n``   in   1      async      Sample-domain reset, active low
-``smp_valid``   in   1      smp_clk    A sample is present (every eighth edge)
+``smp_valid``   in   1      smp_clk    A sample is present
 ``smp_i``       in   4      smp_clk    In-phase sample, two's complement
 ``smp_q``       in   4      smp_clk    Quadrature sample, two's complement
 ``reg_clk``     in   1                 Register-port clock, 100 MHz
@@ -60,22 +60,32 @@ lowers ``reg_req``, and the block lowers ``reg_ack``. A new request may be
 raised once ``reg_ack`` is seen low. Every transfer is acknowledged, also
 one to an unmapped address, which reads 0 and ignores writes.
 
-The access itself is made in the ``core_clk`` domain. A transfer takes
-about five ``reg_clk`` cycles, because the request and the acknowledge each
-cross through a two-flop synchronizer. A surface read can wait longer for
-its memory (Section 2.4).
+The access itself is made in the ``core_clk`` domain, and the request and
+the acknowledge each cross through a two-flop synchronizer. For every access
+except a read of a ``SURFACE`` low word, ``reg_ack`` rises on the fourth
+rising edge of ``reg_clk`` at which ``reg_req`` is high, but not before the
+sixth edge after the one on which ``reg_ack`` last fell. ``reg_ack`` falls
+on the first edge at which ``reg_req`` is low. A transfer therefore takes
+four to six ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``, and one
+cycle from ``reg_req`` low to ``reg_ack`` low. These figures hold while six
+``core_clk`` cycles are shorter than one ``reg_clk`` cycle (5.5 ns against
+10 ns at the nominal clocks). A read of a ``SURFACE`` low word can wait
+longer for its memory (Section 2.4).
 
 2.2 Register map
 ----------------
 
 Addresses are word addresses. The registers are listed in the next table.
 RW registers read back the value written. Fields not listed read 0.
+``MODE``, ``RATE0``, ``RATE_STEP``, ``DELAY0``, ``DELAY_STEP``, ``CARRIER``,
+``PLAY_ADDR`` and ``TABLE_ADDR`` reset to 0.
 
 =============  ===============  ====  ==========================================================
 Address        Name             Type  Fields
 =============  ===============  ====  ==========================================================
 ``0x0000``     ``ID``           RO    ``0xD0AC0100``
-``0x0001``     ``CTRL``         W     [0] start CODE, [1] start SWEEP, [2] abort; reads 0
+``0x0001``     ``CTRL``         W     [0] start CODE, [1] start SWEEP, [2] abort. Other bits are
+                                      ignored, and the register reads 0
 ``0x0002``     ``STATUS``       RO    See Section 2.3
 ``0x0003``     ``CLEAR``        W1C   [0] clears ``done`` and ``done_irq``, [15:8] clear the
                                       bits of ``STATUS`` with the same positions; reads 0
@@ -89,11 +99,15 @@ Address        Name             Type  Fields
 ``0x000B``     ``DELAY_STEP``   RW    [23:0] kernel delay step between hypotheses (signed)
 ``0x0010+l``   ``CARRIER[l]``   RW    [31:0] carrier ``F`` of lane ``l`` (signed, 2^-32 cycle per sample)
 ``0x0020``     ``PLAY_ADDR``    RW    [10:0] playback pointer: [10] block store, [9:0] 32-bit word
-``0x0021``     ``PLAY_DATA``    W     Four samples at the pointer, byte ``j`` is sample ``4p+j``
+``0x0021``     ``PLAY_DATA``    W     Four samples at the pointer, byte ``j`` is sample ``4p+j``.
+                                      Reads 0
 ``0x0030``     ``TABLE_ADDR``   RW    [8] table (0 twiddle, 1 chirp), [7:0] entry
-``0x0031``     ``TABLE_DATA``   W     Writes the entry in every lane, then advances ``TABLE_ADDR``
-``0x0040+4l``  ``PEAK_LO[l]``   RO    [31:0] low bits of lane ``l``'s largest sum; the read
-                                      latches the other three words of the peak
+``0x0031``     ``TABLE_DATA``   W     Writes the entry in every lane, then advances ``TABLE_ADDR``.
+                                      Reads 0
+``0x0040+4l``  ``PEAK_LO[l]``   RO    [31:0] low bits of lane ``l``'s largest sum. The read
+                                      latches the other three words of the peak in a latch
+                                      per lane, which a read of another lane's ``PEAK_LO``
+                                      does not replace
 ``0x0041+4l``  ``PEAK_HI[l]``   RO    [6:0] high bits of the latched sum
 ``0x0042+4l``  ``PEAK_BIN[l]``  RO    [10:0] its surface bin
 ``0x0043+4l``  ``PEAK_HYP[l]``  RO    [7:0] its hypothesis index
@@ -140,7 +154,9 @@ Bit    Name             Meaning
 9      ``err_tables``   A start was refused because ``tables_ok`` was 0
 10     ``err_code``     A sweep was refused because ``code_ok`` was 0
 11     ``err_blocks``   A snapshot sweep was refused because a store was not full
-12     ``err_smp_rst``  A sample-domain reset aborted a live sweep or discarded a snapshot
+12     ``err_smp_rst``  A sample-domain reset aborted a live sweep or discarded a snapshot. It
+                        is also set when the reset cuts a snapshot capture that has written a
+                        word, before any store is complete
 13     ``err_config``   A start was refused because PRN, HYPS or BLOCKS was out of range
 14     ``err_play``     A playback write was made while capture was enabled; it was ignored
 15     ``aborted``      The last sweep ended by ``CTRL.abort``
@@ -173,8 +189,7 @@ Abort while ``busy``                       The job ends at the next pass boundar
                                            ``code_ok`` at 0
 A start accepted                           ``done``, ``aborted`` and ``done_irq`` clear; a
                                            CODE start clears ``code_ok``
-An error event and ``CLEAR`` of its bit    The bit is set
-in one cycle
+Error event and ``CLEAR`` together         The bit is set
 CODE job ends                              ``code_ok`` is set if ``PRN`` has not been
                                            written since the job started
 Configuration write while ``busy``         Takes effect at the next start. The running job
@@ -183,14 +198,21 @@ Configuration write while ``busy``         Takes effect at the next start. The r
                                            every pass)
 ``PRN`` written                            ``code_ok`` clears; a new CODE job is needed
 ``PLAY_DATA`` while capture is enabled     Ignored, ``err_play`` set
-``PLAY_DATA`` while a sweep reads stores   Ignored, ``err_busy`` set
-Capture enabled while a snapshot sweep     Capture waits for the sweep's end before it
-runs                                       writes a store
+``PLAY_DATA`` while a sweep reads stores   Ignored, ``err_busy`` set. With capture enabled
+                                           as well, only ``err_play`` is set
+Capture enabled in a snapshot sweep        Capture waits for the sweep's end before it
+                                           writes a store
+``MODE.live`` written during a sweep       Capture keeps the mode that the sweep latched
+                                           at its start. The new value reaches capture
+                                           when the sweep ends, and the search at the
+                                           next start
 ``SURFACE`` read during a sweep            Served when the surface memory is free; it
                                            returns the sum of the last completed update of
                                            that bin
-``SURFACE`` read after a sweep abort by a  Returns 0 until the next sweep starts
-sample reset
+``SURFACE`` read after a sample reset      If the reset aborted a sweep, returns 0 until the
+                                           next sweep starts. Once that sweep has started, a
+                                           bin that it has not yet written returns the last
+                                           sum written to it, as after any sweep
 ``SURFACE`` high word                      Returns the high bits latched by the last low-word
                                            read of any bin; the two halves belong to one sum
 ``PEAK_*`` read during a sweep             ``PEAK_LO`` returns the peak found so far and
@@ -207,24 +229,42 @@ cleared.
 ===================
 
 ``smp_valid``, ``smp_i`` and ``smp_q`` are sampled on the rising edge of
-``smp_clk``. In normal use ``smp_valid`` is 1 on every eighth edge, giving
-2.048 Msps. A sample is taken on every edge where ``smp_valid`` is 1, and is
-dropped while capture is disabled or the sample domain is in reset.
+``smp_clk``. ``smp_valid`` may be 1 on any edge. In normal use it is 1 on
+every eighth edge, giving 2.048 Msps. A sample is taken on every edge where
+``smp_valid`` is 1, and is dropped while capture is disabled or the sample
+domain is in reset.
 
 With ``MODE.capture`` set, samples fill block store 0 and then block store
-1, 4,096 each. The enable crosses into the sample domain, so samples that
-arrive in the first three ``smp_clk`` edges after the write's acknowledge
-may be dropped; the first sample stored is the first valid one after the
-enable is seen. In snapshot mode capture then stops and both stores are
-held, marked full.
+1, 4,096 each. Capture starts a block only in a store that no sweep is
+reading and, in live mode, that is not marked full. Samples that arrive
+while it waits for such a store are dropped. Capture clears a store's full
+flag when it starts a block in that store, not when it is enabled. The
+enable crosses into the sample domain, so samples that arrive in the first
+three ``smp_clk`` edges after the write's acknowledge may be dropped. If
+the store to be filled first is free, the first sample stored is the first
+valid one after the enable is seen. In snapshot mode capture stops once
+both stores are full, and both are held.
 
-In live mode capture goes on into the other store as soon as one is full,
-and the search reads each store as it fills. At a live start both full
-flags are cleared, and the sweep's first block is the next one that capture
-completes; the sweep then takes blocks in the order of capture, so its
-blocks are contiguous in time. The search reads a store within about 2,100
-core cycles of its completion, far less than the 2 ms that capture needs to
-fill the other store, so no block is lost.
+In live mode capture goes on into the other store once a block is
+complete. The search reads each store as it fills and then releases it,
+which clears its full flag. At a live start both full flags are cleared.
+With no live sweep to release the stores, capture therefore fills two
+empty stores and then waits, and with both stores full from playback or an
+earlier capture it stores nothing until a live start. The sweep's first
+block is the next one that capture completes after the start, and the
+sweep then takes blocks in the order of capture, so its blocks are
+contiguous in time. The search reads a store within about 2,100 core cycles
+of its completion, far less than the time capture needs to fill the other
+store (at least 4,096 ``smp_clk`` cycles, 2 ms in normal use), so no block
+is lost.
+
+A snapshot capture that is enabled again starts at store 0, provided
+``MODE.live`` was already 0 before the write that enables it. A live
+capture that is disabled and enabled again starts again at word 0 of the
+store it was filling. If ``MODE.live`` changes while capture is enabled and
+no sweep runs, or in the write that enables capture, what the stores then
+hold is not specified. During a sweep capture keeps the mode that the
+sweep latched at its start (Section 2.4).
 
 4. Done interrupt
 =================
@@ -265,7 +305,9 @@ Reset            Effect
                  seen by the core is performed once; after the reset the port passes a
                  request to the core only after it has seen ``reg_req`` low, so a request
                  held across the reset is not performed again. Core state is not
-                 otherwise changed.
+                 otherwise changed. The first access after a reset that cut a waiting
+                 ``SURFACE`` read waits until the core has served that read, which can
+                 take up to one POST pass.
 ===============  ============================================================================
 
 A domain is in reset while its internal, synchronized reset is asserted.
@@ -276,8 +318,11 @@ the domain in reset for three cycles. A master makes its first transfer
 after that edge. No port accepts a transfer while the logic behind it is
 in reset. During a
 core reset ``reg_ack`` is not raised and samples are dropped. During a
-register-port reset ``reg_ack`` stays 0. The first access after any reset
-ends is served normally.
+register-port reset ``reg_ack`` is 0, from the fourth ``reg_clk`` edge after
+``reg_rst_n`` falls. At the end of a sample-domain reset, a sample on the
+sixth ``smp_clk`` edge after ``smp_rst_n`` rises is dropped, and one on the
+seventh is taken. Apart from the case given for ``reg_rst_n`` in the table,
+the first access after any reset ends is served normally.
 
 6. Lane ports
 =============
@@ -334,8 +379,9 @@ Op    Name          Argument                                                    
                     [2] odd path (kernel only), [31:8] kernel delay ``d``
 ====  ============  ===============================================================  =========
 
-The cycle counts are the command's own work; ``cmd_done`` comes a few
-cycles later, once the last write has left the pipeline.
+Argument bits that the table does not list are ignored. The cycle counts
+are the command's own work; ``cmd_done`` comes a few cycles later, once the
+last write has left the pipeline.
 
 6.3 Stream timing
 -----------------

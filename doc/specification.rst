@@ -174,9 +174,15 @@ index ``m`` is formed as follows, with ``G(0) = (16384, 0)`` from logic.
 
 ``conj(G(m))`` negates the Q part.
 
-Software may write other words, and they are looked up by the same rule,
-except that a part of -32768 is negated to itself, because the turn does
-not saturate. The eighth wave holds no such part.
+Software may write words other than the eighth wave, and they are looked up
+by the same rule. It writes the same words to both tables, and results with
+different words in the two tables are not specified. The negations of steps
+2 and 3 do not saturate, so a part of -32768 is negated to itself in LOAD,
+in the kernel generator and in the first butterfly of a transform cycle.
+The second butterfly of a cycle uses the first one's twiddle and applies
+its extra quarter turn to the operand instead, ``a - b`` turned by ``-j``
+in a forward stage and ``b`` turned by ``j`` at inverse stage ``k = 10``.
+That quarter turn is exact. The eighth wave holds no part of -32768.
 
 3.3 Chirp generator
 -------------------
@@ -237,9 +243,11 @@ forms
 
 The inverse transform is a decimation-in-time transform on the
 bit-reversed data, natural order out. Stage ``s`` has pair bit ``k = s``,
-the same ``t``, and forms, with ``v = b conj(G(t))``,
+the same ``t``, and forms, with ``v = b G((2048 - t) mod 2048)``,
 
 ``a' = sat16(rnd_(14+sc)((a << 14) + v))``, ``b' = sat16(rnd_(14+sc)((a << 14) - v))``.
+
+For the eighth wave ``G((2048 - t) mod 2048)`` equals ``conj(G(t))``.
 
 ``sc`` is 1 on a scaled stage and 0 otherwise. Every forward stage is
 scaled. The inverse stages scaled are those set in ``INV_SCALE``, and the

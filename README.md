@@ -110,8 +110,11 @@ list, `signoff/pending`, is empty.
   two rest on the three-cycle reset, and one on a model of the
   multipliers that is itself checked only in part.
 - **Table words of -32768.** The phasor lookup does not saturate, so a
-  table part of -32768 written by software is negated to itself
-  (specification, Section 3.2). The eighth-wave table holds none.
+  table part of -32768 written by software is negated to itself in LOAD,
+  in the kernel generator and in the first butterfly of a transform cycle.
+  The second butterfly of a cycle applies its extra quarter turn to the
+  operand, and that turn is exact (specification, Section 3.2). The
+  eighth-wave table holds none.
 - **Size against the estimates.** The lane is 47,025 cells at synthesis
   against the plan's estimate of 26,000, within the locked limit of 1.5
   times 52,000 (the specification, Section 7.4).
