@@ -884,8 +884,7 @@ clock port's input slew), and hold repair follows in the same stage.
 8. RTL freeze
 =============
 
-The RTL is frozen at commit 9452cc9, the last commit that changed a file
-under ``rtl/``. From the freeze on, an RTL change needs a reason from a
+The RTL was frozen at commit 9452cc9. From the freeze on, an RTL change needs a reason from a
 report, a review or a failing test, and its commit records that reason.
 The bench's line and branch coverage is checked in CI from the freeze on.
 
@@ -936,6 +935,13 @@ d77dc96   The sequencer's first-block flag goes to the four surface units
           detailed routing (+17.3 ps after the repair stage). The copies
           share the one register's input, so each holds the same value in
           every cycle.
+9c077f7   Capture takes the mode that a running sweep latched at its
+          start, and ``MODE.live`` only while no sweep runs. Reason, from
+          a failing test (bench run ``live_mode``): a write of ``MODE`` =
+          2 during a live sweep's first block made capture a snapshot
+          capture at once, so no further block completed and the sweep
+          never ended. The lane is unchanged, and the top was built
+          again.
 ========  ==============================================================
 
 At the freeze the lane met the cycle after routing. The top's 39-bit peak
