@@ -335,8 +335,13 @@ if {$skew_repair} {
 }
 
 # Slew and capacitance are repaired 10% inside their limits, so that the
-# reroute of the touched nets keeps them inside.
+# reroute of the touched nets keeps them inside. The hold buffers (HB*)
+# are barred from this repair: it took HB1xp67 as the cheapest buffer for
+# long nets, which then missed both limits once routed and extracted.
+set_dont_use [get_lib_cells */HB*]
 repair_design -slew_margin 10 -cap_margin 10
+unset_dont_use [get_lib_cells */HB*]
+set_dont_use $dont_use_layout
 repair_timing -setup -setup_margin 5 -max_passes 4 -skip_pin_swap -skip_buffer_removal
 repair_timing -hold -hold_margin 5 -max_buffer_percent 2
 append text "[slack_line Repaired]   (unrouted estimates on the changed nets)\n"
