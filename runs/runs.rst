@@ -103,6 +103,11 @@ signoff_r13 lane       acq_lane    0e1fcd1   signed off  +6.8 ps    0.0     +5.7
 signoff_r13 top        dunker_acq  0e1fcd1   signed off  +57.4 ps   0.0     +5.8 ps    0 DRC     3,826.2 um2
 signoff_r13 ECO lane   acq_lane    0e1fcd1   signed off  +5.1 ps    0.0     +6.5 ps    0 DRC     6,264.1 um2
 signoff_r13 ECO top    dunker_acq  0e1fcd1   signed off  +20.1 ps   0.0     +5.1 ps    0 DRC     3,826.6 um2
+signoff_r14 lane       acq_lane    2fed40c   signed off  +6.8 ps    0.0     +5.7 ps    0 DRC     6,259.9 um2
+signoff_r14 top        dunker_acq  2fed40c   open        +67.5 ps   0.0     +6.4 ps    0 DRC     3,820.1 um2
+signoff_r14 ECO lane   acq_lane    2fed40c   signed off  +5.1 ps    0.0     +6.5 ps    0 DRC     6,264.1 um2
+signoff_r14 ECO top    dunker_acq  2fed40c   open        +33.8 ps   0.0     +6.7 ps    0 DRC     3,820.5 um2
+fix_trial_r1 top       dunker_acq  a9ef8be   repaired    +67.5 ps   0.0     +6.4 ps    0         -
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -235,6 +240,14 @@ level reads SIGNOFF PASS, on the frozen and on the updated kit, and 39
 of 39 project steps pass. Its netlists and DEFs equal run 12's, and its
 top's drop equals lane pins run 2's.
 
+Sign-off run 14 (``signoff_r14.rst``) is ``make signoff`` at 2fed40c,
+with capture keeping a running sweep's mode. The lane passes at both
+configurations with run 13's figures, and both tops fail ``electrical``
+alone, on two nets that the repair stage had buffered with HB1xp67.
+Fix trial run 1, recorded in the same file, ran the repair stage of
+a9ef8be on a copy of run 14's routed top: 0 slew and 0 capacitance
+misses after extraction, with the flow's own checks only.
+
 CI (``.ci/run`` in a clean clone, with PATH alone and an empty HOME)
 passed at the commits of the next table (a1dfe10 adds the records of
 sign-off run 13 to the release commit).
@@ -250,6 +263,7 @@ Commit    Steps       Time
 dacc526   15 of 15    667 s
 0e1fcd1   15 of 15    713 s
 a1dfe10   15 of 15    768 s
+2fed40c   15 of 15    780 s
 ========  ==========  =======
 
 The layout pictures are the flow's own images (``flow/image.tcl``). The

@@ -15,59 +15,48 @@ in `doc/interface.rst`, the review of the plan is in
 `doc/design_review.rst`, the reference model is described in
 `doc/model.rst`, and the integration notes are in `doc/integration.rst`.
 
-## Status: release 1.4
+## Status: open at the top after the capture fix
 
-Release 1.4 is commit **0e1fcd1**. Its figures come from **sign-off run
-13** (`runs/signoff_r13.rst`): `make signoff` from a clean clone of that
-commit with an empty build folder, which built both levels to GDS, ran
-the kit update and the ECO of both levels, `signoff run` at the four
-configurations (frozen and ECO, lane and top) and every project check,
-and wrote the hand-off folder, in 4 h 55 min.
+The design at the head of this repository is **not signed off**. Its
+last sign-off run is **sign-off run 14** (`runs/signoff_r14.rst`), a
+`make signoff` at commit **2fed40c**, which carries the RTL change of
+9c077f7: capture keeps the mode that a running sweep latched at its
+start, so a write of `MODE` = 2 during a live sweep no longer stops the
+sweep (bench run `live_mode`).
 
 ```
 SIGNOFF PASS acq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS dunker_acq: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+SIGNOFF FAIL dunker_acq (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
 SIGNOFF PASS acq_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS dunker_acq_eco: 31 passed; not applicable: antenna, rebuilt, faults
-39 passed, 0 failed
+SIGNOFF FAIL dunker_acq_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
 ```
 
-Both levels are **signed off**, on the frozen kit and, after the
-kit-update ECO, on the updated kit. The build of release 1.4 differs
-from that of release 1.3 (a321f6e, sign-off run 12) only in the lane's
-abstract, which gives each M5 supply strap as one pin shape a landing of
-the top's grid (commit bdc8a67, `runs/lane_pins_r1.rst`). The other
-commits between them add unit tests, the survivor driver and proofs with
-their CI steps, and documents. The sign-off drop analysis draws a
-block's current at the middle of each of its pin shapes. With one shape
-a strap, it fed each strap's share of the lane's current 5 um of thin
-M5 away from the top's landings, and both tops of release 1.3 were open
-on the static drop (3.557% and 6.359%). The netlists and DEFs of all
-four databases equal run 12's, and so does every figure of the table
-below but the top's drop.
+The lane is signed off, frozen and after the kit-update ECO, with the
+figures of run 13. Both tops miss the slew and capacitance limits on two
+long nets, which the repair stage had buffered with the hold buffer
+HB1xp67. The frozen top has 4 pins over 0.32 ns (worst 0.4489 ns) and one
+driver at 26.6 fF against 23.04 fF. Every other check of both tops
+passes. The misses
+stand in `signoff/pending`. Commit a9ef8be bars the HB* cells from
+that repair (`flow/fix.tcl`). On a copy of run 14's routed top the
+mended stage reads 0 slew and 0 capacitance misses after extraction,
+setup +67.5 ps and hold +6.4 ps, but no sign-off has run on it yet.
 
-- The project's clocks check passes on the frozen and on the ECO
-  databases (lane ports 251.3 and 254.2 ps against 340 ps). The top's
-  clock trunk, lane H and upper tree levels are routed on M6 and M7,
-  which the kit update leaves unchanged; release 1.0 routed them on M2
-  to M7 and missed the port budget after the ECO (342.6 ps).
-- The kit what-if judges whether a swap-and-size ECO closes the gap
-  (setup after the ECO stage's repair, before routing) and passes (lane
-  +2.0 ps, top +21.0 ps; gap before the repair -59.0 and -1.2 ps). Until
-  release 1.1 it judged the frozen slack with the update applied, which
-  the update's swaps cannot meet (`runs/kit_whatif_r2.rst`).
+The last release signed off at every level is **release 1.4**, commit
+0e1fcd1 (sign-off run 13, `runs/signoff_r13.rst`). It has the capture
+fault that 9c077f7 mends.
 
-The RTL is frozen at commit 9452cc9; the changes after it are listed with
-their reasons in the specification, Section 8.
+The RTL was frozen at commit 9452cc9. The changes after it are listed
+with their reasons in the specification, Section 8.
 
 The next table gives the targets of the specification against sign-off
-run 13 at 0e1fcd1: the frozen databases and the ECO databases, each with
+run 14 at 2fed40c: the frozen databases and the ECO databases, each with
 its `signoff run` and the project's checks.
 
 | Target | Specification | Frozen | After the kit-update ECO | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +6.8 ps; top +57.4 ps | Lane +5.1 ps; top +20.1 ps | `signoff run`, `slack` |
-| Hold, fast corner | no negative slack | Lane +5.7 ps; top +5.8 ps | Lane +6.5 ps; top +5.1 ps | `signoff run`, `slack` |
+| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +6.8 ps; top +67.5 ps | Lane +5.1 ps; top +33.8 ps | `signoff run`, `slack` |
+| Hold, fast corner | no negative slack | Lane +5.7 ps; top +6.4 ps | Lane +6.5 ps; top +6.7 ps | `signoff run`, `slack` |
 | Throughput | at most 35,000 cycles a block and hypothesis | 30,873 | 30,873 | `bench_hypothesis_cycles` |
 | Reference broadcast | equal in all lanes, at most 7 cycles | 6 cycles in every lane | 6 cycles in every lane | RTL assertions in every bench run (specification, Section 4.6) |
 | Testbench on RTL and netlists | every run passes | passes at both levels | passes at both levels | sign-off `bench`, `gatesim` |
@@ -75,20 +64,21 @@ its `signoff run` and the project's checks.
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | pass at both levels | sign-off `mutants`; survivors in `runs/mutants.rst` |
 | Equivalence | final = synthesized = RTL | proved at both levels | proved at both levels (against the twin netlists) | sign-off `equiv`, `rtl` |
 | Frozen logic, pins, outline | unchanged by the ECO | - | passes at both levels | sign-off `frozen` |
-| Banned cells | none after the ECO | lane 4,996, top 2,693 | lane 0, top 0 | project `banned` check |
+| Banned cells | none after the ECO | lane 4,996, top 2,658 | lane 0, top 0 | project `banned` check |
 | Macros | none moved by the ECO | - | 0 moved at both levels | `make check-macros-unmoved` |
-| Power | reported | Lane 49.44 mW; top 237.65 mW with four lanes | Lane 49.70 mW; top 238.75 mW | sign-off `power` |
+| Power | reported | Lane 49.44 mW; top 237.42 mW with four lanes | Lane 49.70 mW; top 238.52 mW | sign-off `power` |
 | Lane utilization | 54% routed (52 to 56%) | 53.8% | 53.8% | project `shares` check |
-| SLVT share | at most 35% of cells | Lane 12.5%, top 13.1% | Lane 3.3%, top 4.3% | project `shares` check |
-| Clock insertion | 600 ps; 340 ps to a lane port, 210 ps inside a lane | 464.9 ps; lane ports 251.3 ps; 196.1 ps inside | 468.6 ps; lane ports 254.2 ps; 200.3 ps inside | project `clocks` check |
-| Clock skew, flat | 100 ps | 81.1 ps (slow), 75.9 ps (fast) | 82.9 ps (slow), 77.3 ps (fast) | project `clocks` check |
-| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top 1.333% VDD, 1.130% VSS; 1.887% summed | Lane 0.562%; top 1.343% VDD, 1.157% VSS; 1.905% summed | sign-off `ir`; project `ir` and `ir-cells` |
+| SLVT share | at most 35% of cells | Lane 12.5%, top 13.1% | Lane 3.3%, top 4.4% | project `shares` check |
+| Clock insertion | 600 ps; 340 ps to a lane port, 210 ps inside a lane | 443.2 ps; lane ports 237.9 ps; 196.1 ps inside | 444.7 ps; lane ports 240.0 ps; 200.2 ps inside | project `clocks` check |
+| Clock skew, flat | 100 ps | 78.0 ps (slow), 71.0 ps (fast) | 77.1 ps (slow), 74.6 ps (fast) | project `clocks` check |
+| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top 1.051% VDD, 1.276% VSS; 1.830% summed | Lane 0.562%; top 1.059% VDD, 1.278% VSS; 1.839% summed | sign-off `ir`; project `ir` and `ir-cells` |
 | Routing, DRC, LVS | no marker | clean at both levels | clean at both levels | sign-off `routing`, `drc`, `lvs` |
+| Slew and capacitance | 0.32 ns and 23.04 fF | Lane passes; **top fails**: 4 pins over slew (worst 0.4489 ns), 1 driver at 26.6 fF | Lane passes; **top fails**: 5 pins over slew (worst 0.5173 ns), 1 driver at 26.6 fF | sign-off `electrical` |
 | Scan shift | every chain shifts | 4 of 4 lane, 22 of 22 top chains | 4 of 4 and 22 of 22 | `make scan-shift` |
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
 | Flat timing | no negative slack | worst +5.7 ps | worst +5.1 ps | project `flat-timing` check |
 | Feed points | the committed lists are the built grid's | match | same grid | `make sources-check` |
-| Kit what-if | setup after the ECO's repair and hold with the update, at least 0 ps | lane +2.0 ps, top +21.0 ps repaired (gap lane -59.0 ps, top -1.2 ps) | lane +5.1 ps, top +20.1 ps | project `cap-whatif` check |
+| Kit what-if | setup after the ECO's repair and hold with the update, at least 0 ps | lane +2.0 ps, top +34.0 ps repaired (gap lane -59.0 ps, top +34.0 ps) | lane +5.1 ps, top +33.8 ps | project `cap-whatif` check |
 
 ## Open items
 
@@ -115,6 +105,13 @@ list, `signoff/pending`, is empty.
   The second butterfly of a cycle applies its extra quarter turn to the
   operand, and that turn is exact (specification, Section 3.2). The
   eighth-wave table holds none.
+- **MODE written during a live sweep.** The bench run `live_mode` writes
+  `MODE` = 2 during a live sweep's first block and checks that the sweep
+  ends with the model's peaks and surface. It does not check that the
+  next start takes the new mode, and it starts the sweep before any
+  sample arrives, so a start part-way through a store's capture is not
+  tested. Its sample spacing after the first block follows the bench's
+  limit of 45,000 core cycles a block (the search takes about 31,400).
 - **Size against the estimates.** The lane is 47,025 cells at synthesis
   against the plan's estimate of 26,000, within the locked limit of 1.5
   times 52,000 (the specification, Section 7.4).
@@ -125,8 +122,8 @@ list, `signoff/pending`, is empty.
   sign-off run 13, equal to run 12's).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
-steps at the release commit 0e1fcd1 in 713 s, beside the first minutes
-of sign-off run 13. Earlier passes are listed in `runs/runs.rst`.
+steps at 2fed40c, the commit of sign-off run 14, in 780 s. Earlier passes
+are listed in `runs/runs.rst`.
 
 ## Building and testing
 
