@@ -264,6 +264,7 @@ dacc526   15 of 15    667 s
 0e1fcd1   15 of 15    713 s
 a1dfe10   15 of 15    768 s
 2fed40c   15 of 15    780 s
+a9ef8be   15 of 15    874 s
 ========  ==========  =======
 
 The layout pictures are the flow's own images (``flow/image.tcl``). The

@@ -122,8 +122,9 @@ list, `signoff/pending`, is empty.
   sign-off run 13, equal to run 12's).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
-steps at 2fed40c, the commit of sign-off run 14, in 780 s. Earlier passes
-are listed in `runs/runs.rst`.
+steps at 2fed40c, the commit of sign-off run 14, in 780 s, and at a9ef8be,
+the repair-stage change, in 874 s. Earlier passes are listed in
+`runs/runs.rst`.
 
 ## Building and testing
 
