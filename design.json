@@ -95,6 +95,7 @@
       "+test=workload",
       "+test=live",
       "+test=live_mode",
+      "+test=live_start",
       "+test=core_reset",
       "+test=smp_reset",
       "+test=reg_reset",

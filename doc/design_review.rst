@@ -245,7 +245,7 @@ with the case that drove it. Section 5 gives the review of these changes.
    * - A live sweep uses only blocks completed after its start.
      - Blocks captured before the start are not contiguous in time with
        later ones, and the chirp assumes contiguous blocks.
-     - The ``live`` run.
+     - The ``live`` and ``live_start`` runs.
 
 5. Review of the changes
 ========================
@@ -297,7 +297,7 @@ specification or the interface document.
      - Serious
      - A live start clears both full flags and takes blocks in capture
        order from the next one completed.
-     - The ``live`` run.
+     - The ``live`` and ``live_start`` runs.
    * - C5
      - After a core reset the packer's request could still be open when
        the core resumed, and after a sample reset the request toggle could

@@ -1105,6 +1105,115 @@ module dunker_acq_tb;
     expect_register(ADDR_MODE, MODE_CAPTURE, "MODE after the live sweep");
     check_peaks("live sweep with MODE.live cleared");
     check_surface("live sweep with MODE.live cleared");
+
+    next_start_snapshot();
+  endtask
+
+  // The next start takes MODE.live = 0. The live sweep has released both
+  // stores, so a snapshot start is refused where a live one would run.
+  // Capture is disabled and enabled again before the snapshot capture,
+  // because only then is it sure to begin at store 0. Left as the sweep
+  // ends, it goes on at store 1 and stops there with store 0 empty.
+  task automatic next_start_snapshot();
+    longint  start_cycle;
+    realtime start_time;
+
+    // Refused snapshot start
+    write_clear(CLEAR_DONE);
+    expect_status(STATUS_BITS, TABLES_OK | CODE_OK, "after the live sweep and CLEAR");
+    register_write(ADDR_CTRL, START_SWEEP);
+    check(done_irq, "SWEEP start after the live sweep: done_irq low when the start was acknowledged");
+    expect_status(STATUS_BITS, DONE | TABLES_OK | CODE_OK | ERR_BLOCKS,
+                  "SWEEP start with MODE = 2 after the live sweep");
+    write_clear(CLEAR_DONE | ERR_BLOCKS);
+
+    // Snapshot capture from store 0
+    register_write(ADDR_MODE, 32'h0);
+    load_case("capture");
+    run_code(case_prn);
+    replay_regs();
+    register_write(ADDR_MODE, MODE_CAPTURE);
+    #1000;
+    stream_case(0, 2 * BLOCK_SAMPLES);
+    wait_stream_done();
+    wait_stores_full("snapshot capture after the live sweep");
+    expect_status(STATUS_BITS, READY, "snapshot capture after the live sweep");
+
+    // Snapshot sweep
+    start_sweep(start_cycle, start_time);
+    wait_done(BLOCK_LIMIT_CYCLES * case_hyps * 2 + 20000, "snapshot sweep after the live sweep");
+    $display("snapshot sweep after the live sweep: %0d core cycles", done_rise_cycle - start_cycle);
+    expect_status(STATUS_BITS, DONE | READY, "after the snapshot sweep that followed the live sweep");
+    check_peaks("snapshot sweep after the live sweep");
+    check_surface("snapshot sweep after the live sweep");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Run: live_start
+  // ----------------------------------------------------------------------
+
+  localparam int LIVE_START_AFTER = 1000;
+
+  // Capture fills store 0 with a block of filler before the case begins, and
+  // the live start comes while store 1 holds the case's first samples. The
+  // start clears both full flags, so the sweep must skip the filler and take
+  // the block that store 1 completes, then the case's later blocks in the
+  // order of capture.
+  task automatic run_live_start();
+    longint  start_cycle;
+    realtime start_time;
+    int      base;
+    int      first;
+    int      sent;
+    int      block_every;
+    longint  last_sample_cycle;
+
+    load_case("live3");
+    if (case_sample_count < 3 * BLOCK_SAMPLES)
+      stop_failed($sformatf("case live3 holds %0d samples, three blocks needed", case_sample_count));
+    reset_all();
+    setup_case();
+    register_write(ADDR_MODE, MODE_LIVE | MODE_CAPTURE);
+    expect_config("live configuration");
+    #1000;
+
+    block_every = int'($ceil(real'(BLOCK_LIMIT_CYCLES) * core_period_ns / (real'(BLOCK_SAMPLES) * smp_period_ns)));
+
+    // Filler into store 0, then the case
+    base = samples_sent;
+    stream_filler();
+    wait (samples_sent >= base + BLOCK_SAMPLES);
+    stream_case(0, case_sample_count);
+    first = samples_sent;
+    check(first == base + BLOCK_SAMPLES,
+          $sformatf("case began after %0d filler samples, expected %0d", first - base, BLOCK_SAMPLES));
+
+    // Start part-way through store 1
+    wait (samples_sent >= first + LIVE_START_AFTER);
+    expect_status(STATUS_BITS, TABLES_OK | CODE_OK | STORE0_FULL, "capture part-way through store 1");
+    start_sweep(start_cycle, start_time);
+    sent = samples_sent - first;
+    check(sent > 0 && sent < BLOCK_SAMPLES,
+          $sformatf("live start acknowledged after %0d case samples, expected part-way through store 1", sent));
+    expect_status(BUSY | DONE | ERRORS | STORES_FULL, BUSY, "live start part-way through store 1");
+
+    // Later blocks spaced as in live_mode
+    wait (samples_sent >= first + BLOCK_SAMPLES);
+    smp_valid_every = block_every;
+
+    wait (samples_sent >= first + 2 * BLOCK_SAMPLES);
+    expect_status(BUSY | DONE | ERRORS, BUSY, "live sweep started in store 1, during its third block");
+
+    wait (samples_sent >= first + case_sample_count || done_irq);
+    last_sample_cycle = core_cycles();
+    wait_done(BLOCK_LIMIT_CYCLES, "live sweep started part-way through store 1");
+    $display("live sweep started after %0d case samples: %0d core cycles from its start, %0d after its last sample",
+             sent, done_rise_cycle - start_cycle, done_rise_cycle - last_sample_cycle);
+    check(samples_sent == first + case_sample_count,
+          $sformatf("live sweep ended after %0d of %0d case samples", samples_sent - first, case_sample_count));
+    expect_status(STATUS_BITS, DONE | TABLES_OK | CODE_OK, "after the live sweep started in store 1");
+    check_peaks("live sweep started part-way through store 1");
+    check_surface("live sweep started part-way through store 1");
   endtask
 
   // ----------------------------------------------------------------------
@@ -2071,6 +2180,7 @@ module dunker_acq_tb;
       "workload":   watchdog_ns = 1.5e6;
       "live":       watchdog_ns = 5.0e6;
       "live_mode":  watchdog_ns = 5.0e5;
+      "live_start": watchdog_ns = 5.0e5;
       "core_reset": watchdog_ns = 2.0e6;
       "smp_reset":  watchdog_ns = 2.0e6;
       "reg_reset":  watchdog_ns = 1.0e6;
@@ -2096,6 +2206,7 @@ module dunker_acq_tb;
       "workload":   run_workload();
       "live":       run_live();
       "live_mode":  run_live_mode();
+      "live_start": run_live_start();
       "core_reset": run_core_reset();
       "smp_reset":  run_smp_reset();
       "reg_reset":  run_reg_reset();

@@ -107,11 +107,22 @@ list, `signoff/pending`, is empty.
   eighth-wave table holds none.
 - **MODE written during a live sweep.** The bench run `live_mode` writes
   `MODE` = 2 during a live sweep's first block and checks that the sweep
-  ends with the model's peaks and surface. It does not check that the
-  next start takes the new mode, and it starts the sweep before any
-  sample arrives, so a start part-way through a store's capture is not
-  tested. Its sample spacing after the first block follows the bench's
-  limit of 45,000 core cycles a block (the search takes about 31,400).
+  ends with the model's peaks and surface. It then checks that the next
+  start takes the new mode. A SWEEP start is refused with `err_blocks`
+  and `done`, since the live sweep has released both stores, and after a
+  snapshot capture of the `capture` case a snapshot sweep ends with no
+  error and the model's peaks and surface. The run `live_start` starts a
+  live sweep about 1,050 samples into store 1, with a block of filler
+  held in store 0, and checks that the sweep takes the block that store
+  1 completes and the two after it, with the peaks and surface of
+  `live3`. A write that sets `MODE.live` during a snapshot sweep and a
+  live start in the cycle that a block completes are not tested. The
+  bench writes `MODE` = 0 and then 2 before the snapshot capture,
+  because the interface leaves open where capture goes on after the mode
+  change. Without those writes, after the three blocks of `live_mode`,
+  the RTL fills store 1 alone and stops, with store 0 empty. Both runs
+  space the samples after the first block by the bench's limit of 45,000
+  core cycles a block (the search takes about 31,400).
 - **Size against the estimates.** The lane is 47,025 cells at synthesis
   against the plan's estimate of 26,000, within the locked limit of 1.5
   times 52,000 (the specification, Section 7.4).
