@@ -264,7 +264,11 @@ capture that is disabled and enabled again starts again at word 0 of the
 store it was filling. If ``MODE.live`` changes while capture is enabled and
 no sweep runs, or in the write that enables capture, what the stores then
 hold is not specified. During a sweep capture keeps the mode that the
-sweep latched at its start (Section 2.4).
+sweep latched at its start (Section 2.4). When a ``MODE.live`` of 0 reaches
+capture at the end of a live sweep, capture goes on in snapshot mode in the
+store that is next in turn. If that is store 1, capture fills it and
+stops with store 0 empty. Software must therefore disable and enable
+capture before a snapshot capture that is to fill both stores.
 
 4. Done interrupt
 =================
