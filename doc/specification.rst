@@ -852,6 +852,11 @@ Unchanged cells are locked while the new and resized ones are legalized,
 and only the nets on changed cells are routed again. The second swaps
 cells between LVT and SLVT of the same footprint, which changes no wire.
 
+The hold buffers (HB*) are barred from the slew and capacitance repair
+and freed again for hold repair. In sign-off run 14 the repair took
+HB1xp67 as its cheapest buffer on two long top nets, which then missed
+the slew limit once routed (0.4489 ns against 0.32 ns).
+
 The clock rule serves the top's reference broadcast, whose level-3
 buffers the tree builder legalized into the centre channel while their
 registers lie across the surface SRAMs, up to 64 um away.
