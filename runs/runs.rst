@@ -108,6 +108,10 @@ signoff_r14 top        dunker_acq  2fed40c   open        +67.5 ps   0.0     +6.4
 signoff_r14 ECO lane   acq_lane    2fed40c   signed off  +5.1 ps    0.0     +6.5 ps    0 DRC     6,264.1 um2
 signoff_r14 ECO top    dunker_acq  2fed40c   open        +33.8 ps   0.0     +6.7 ps    0 DRC     3,820.5 um2
 fix_trial_r1 top       dunker_acq  a9ef8be   repaired    +67.5 ps   0.0     +6.4 ps    0         -
+signoff_r15 lane       acq_lane    067b447   signed off  +6.8 ps    0.0     +5.7 ps    0 DRC     6,260.1 um2
+signoff_r15 top        dunker_acq  067b447   open        +33.0 ps   0.0     +5.5 ps    0 DRC     3,820.1 um2
+signoff_r15 ECO lane   acq_lane    067b447   signed off  +5.4 ps    0.0     +6.5 ps    0 DRC     6,264.2 um2
+signoff_r15 ECO top    dunker_acq  067b447   open        +11.4 ps   0.0     +6.0 ps    0 DRC     3,820.1 um2
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -248,6 +252,12 @@ Fix trial run 1, recorded in the same file, ran the repair stage of
 a9ef8be on a copy of run 14's routed top: 0 slew and 0 capacitance
 misses after extraction, with the flow's own checks only.
 
+Sign-off run 15 (``signoff_r15.rst``) is a clean ``make signoff`` at
+067b447, with the hold buffers kept out of the repair stage's
+``repair_design``. Both lanes pass, and both tops meet every limit but
+fail the electrical check on the pending rule alone, because the list
+still held run 14's two electrical rows.
+
 CI (``.ci/run`` in a clean clone, with PATH alone and an empty HOME)
 passed at the commits of the next table (a1dfe10 adds the records of
 sign-off run 13 to the release commit).
@@ -265,11 +275,13 @@ dacc526   15 of 15    667 s
 a1dfe10   15 of 15    768 s
 2fed40c   15 of 15    780 s
 a9ef8be   15 of 15    874 s
+3e524f4   15 of 15    1,090 s
 ========  ==========  =======
 
-The layout pictures are the flow's own images (``flow/image.tcl``). The
-top's four are from sign-off run 13, whose top images show the lane's
-supply pins in pieces. The lane's are from sign-off run 11
+The layout pictures are the flow's own images (``flow/image.tcl``).
+``dunker_acq_route.png`` and ``dunker_acq_eco.png`` are from sign-off
+run 15, and the top's other two from sign-off run 13, whose top images
+show the lane's supply pins in pieces. The lane's are from sign-off run 11
 (``acq_lane_eco.png`` from run 12), and runs 12 and 13 drew the same
 lane images byte for byte. The lane's and the top's power grid are
 reduced to 64 colours by ImageMagick's ``convert``. ``acq_lane_place.png`` and ``dunker_acq_place.png`` show

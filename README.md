@@ -8,39 +8,36 @@ rate hypothesis, in four Doppler bins at once. The design has a top level,
 `dunker_acq`, and a lane partition, `acq_lane`, which is hardened once and
 placed four times. It targets the ASAP7 kit at 1.1 GHz at the slow corner.
 
-![Top level after the kit-update ECO, sign-off run 13](runs/dunker_acq_eco.png)
+![Top level after the kit-update ECO, sign-off run 15](runs/dunker_acq_eco.png)
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the review of the plan is in
 `doc/design_review.rst`, the reference model is described in
 `doc/model.rst`, and the integration notes are in `doc/integration.rst`.
 
-## Status: open at the top after the capture fix
+## Status: lanes signed off, tops open on a stale pending row
 
-The design at the head of this repository is **not signed off**. Its
-last sign-off run is **sign-off run 14** (`runs/signoff_r14.rst`), a
-`make signoff` at commit **2fed40c**, which carries the RTL change of
-9c077f7: capture keeps the mode that a running sweep latched at its
-start, so a write of `MODE` = 2 during a live sweep no longer stops the
-sweep (bench run `live_mode`).
+The design at the head of this repository is **not signed off** at the
+top. Its last sign-off run is **sign-off run 15** (`runs/signoff_r15.rst`),
+a clean `make signoff` at commit **067b447**, which carries the capture
+fix of 9c077f7 and the repair stage of a9ef8be (no hold buffer in
+`repair_design`).
 
 ```
-SIGNOFF PASS acq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS acq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF FAIL dunker_acq (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
-SIGNOFF PASS acq_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS acq_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF FAIL dunker_acq_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
+37 passed, 2 failed (failed steps: eco_top_signoff top_signoff)
 ```
 
-The lane is signed off, frozen and after the kit-update ECO, with the
-figures of run 13. Both tops miss the slew and capacitance limits on two
-long nets, which the repair stage had buffered with the hold buffer
-HB1xp67. The frozen top has 4 pins over 0.32 ns (worst 0.4489 ns) and one
-driver at 26.6 fF against 23.04 fF. Every other check of both tops
-passes. The misses
-stand in `signoff/pending`. Commit a9ef8be bars the HB* cells from
-that repair (`flow/fix.tcl`). On a copy of run 14's routed top the
-mended stage reads 0 slew and 0 capacitance misses after extraction,
-setup +67.5 ps and hold +6.4 ps, but no sign-off has run on it yet.
+The lane is signed off, frozen and after the kit-update ECO. Both tops
+now meet the slew and capacitance limits at every corner (frozen worst
+0.2721 ns and 16.07 fF, ECO worst 0.3152 ns and 16.98 fF). They fail the
+electrical check only because `signoff/pending` at 067b447 still held
+run 14's two electrical rows, and the command fails a pending row under
+which nothing fails. Commit e1dc731 empties the list. Every other check
+of both tops passes, and so do all 37 project steps.
 
 The last release signed off at every level is **release 1.4**, commit
 0e1fcd1 (sign-off run 13, `runs/signoff_r13.rst`). It has the capture
@@ -50,13 +47,13 @@ The RTL was frozen at commit 9452cc9. The changes after it are listed
 with their reasons in the specification, Section 8.
 
 The next table gives the targets of the specification against sign-off
-run 14 at 2fed40c: the frozen databases and the ECO databases, each with
+run 15 at 067b447: the frozen databases and the ECO databases, each with
 its `signoff run` and the project's checks.
 
 | Target | Specification | Frozen | After the kit-update ECO | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +6.8 ps; top +67.5 ps | Lane +5.1 ps; top +33.8 ps | `signoff run`, `slack` |
-| Hold, fast corner | no negative slack | Lane +5.7 ps; top +6.4 ps | Lane +6.5 ps; top +6.7 ps | `signoff run`, `slack` |
+| Core clock, slow corner | 909 ps (1.1 GHz) | Lane +6.8 ps; top +33.0 ps | Lane +5.4 ps; top +11.4 ps | `signoff run`, `slack` |
+| Hold, fast corner | no negative slack | Lane +5.7 ps; top +5.5 ps | Lane +6.5 ps; top +6.0 ps | `signoff run`, `slack` |
 | Throughput | at most 35,000 cycles a block and hypothesis | 30,873 | 30,873 | `bench_hypothesis_cycles` |
 | Reference broadcast | equal in all lanes, at most 7 cycles | 6 cycles in every lane | 6 cycles in every lane | RTL assertions in every bench run (specification, Section 4.6) |
 | Testbench on RTL and netlists | every run passes | passes at both levels | passes at both levels | sign-off `bench`, `gatesim` |
@@ -64,21 +61,21 @@ its `signoff run` and the project's checks.
 | Mutants | 85% of 30, 70% of 20 in control | pass at both levels | pass at both levels | sign-off `mutants`; survivors in `runs/mutants.rst` |
 | Equivalence | final = synthesized = RTL | proved at both levels | proved at both levels (against the twin netlists) | sign-off `equiv`, `rtl` |
 | Frozen logic, pins, outline | unchanged by the ECO | - | passes at both levels | sign-off `frozen` |
-| Banned cells | none after the ECO | lane 4,996, top 2,658 | lane 0, top 0 | project `banned` check |
+| Banned cells | none after the ECO | lane 4,996, top 2,657 | lane 0, top 0 | project `banned` check |
 | Macros | none moved by the ECO | - | 0 moved at both levels | `make check-macros-unmoved` |
-| Power | reported | Lane 49.44 mW; top 237.42 mW with four lanes | Lane 49.70 mW; top 238.52 mW | sign-off `power` |
+| Power | reported | Lane 49.44 mW; top 237.43 mW with four lanes | Lane 49.70 mW; top 238.52 mW | sign-off `power` |
 | Lane utilization | 54% routed (52 to 56%) | 53.8% | 53.8% | project `shares` check |
 | SLVT share | at most 35% of cells | Lane 12.5%, top 13.1% | Lane 3.3%, top 4.4% | project `shares` check |
-| Clock insertion | 600 ps; 340 ps to a lane port, 210 ps inside a lane | 443.2 ps; lane ports 237.9 ps; 196.1 ps inside | 444.7 ps; lane ports 240.0 ps; 200.2 ps inside | project `clocks` check |
-| Clock skew, flat | 100 ps | 78.0 ps (slow), 71.0 ps (fast) | 77.1 ps (slow), 74.6 ps (fast) | project `clocks` check |
-| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top 1.051% VDD, 1.276% VSS; 1.830% summed | Lane 0.562%; top 1.059% VDD, 1.278% VSS; 1.839% summed | sign-off `ir`; project `ir` and `ir-cells` |
+| Clock insertion | 600 ps; 340 ps to a lane port, 210 ps inside a lane | 445.9 ps; lane ports 239.1 ps; 196.1 ps inside | 447.5 ps; lane ports 241.7 ps; 200.2 ps inside | project `clocks` check |
+| Clock skew, flat | 100 ps | 77.2 ps (slow), 70.5 ps (fast) | 77.2 ps (slow), 74.6 ps (fast) | project `clocks` check |
+| Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top 1.052% VDD, 1.289% VSS; 1.843% summed | Lane 0.562%; top 1.060% VDD, 1.290% VSS; 1.852% summed | sign-off `ir`; project `ir` and `ir-cells` |
 | Routing, DRC, LVS | no marker | clean at both levels | clean at both levels | sign-off `routing`, `drc`, `lvs` |
-| Slew and capacitance | 0.32 ns and 23.04 fF | Lane passes; **top fails**: 4 pins over slew (worst 0.4489 ns), 1 driver at 26.6 fF | Lane passes; **top fails**: 5 pins over slew (worst 0.5173 ns), 1 driver at 26.6 fF | sign-off `electrical` |
+| Slew and capacitance | 0.32 ns and 23.04 fF | 0 pins over at both levels; top worst 0.2721 ns, 16.07 fF (the top's check fails on the stale pending row) | 0 pins over at both levels; top worst 0.3152 ns, 16.98 fF (likewise) | sign-off `electrical` |
 | Scan shift | every chain shifts | 4 of 4 lane, 22 of 22 top chains | 4 of 4 and 22 of 22 | `make scan-shift` |
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
-| Flat timing | no negative slack | worst +5.7 ps | worst +5.1 ps | project `flat-timing` check |
+| Flat timing | no negative slack | worst +5.5 ps | worst +5.4 ps | project `flat-timing` check |
 | Feed points | the committed lists are the built grid's | match | same grid | `make sources-check` |
-| Kit what-if | setup after the ECO's repair and hold with the update, at least 0 ps | lane +2.0 ps, top +34.0 ps repaired (gap lane -59.0 ps, top +34.0 ps) | lane +5.1 ps, top +33.8 ps | project `cap-whatif` check |
+| Kit what-if | setup after the ECO's repair and hold with the update, at least 0 ps | lane +2.0 ps, top +11.4 ps repaired (gap lane -59.0 ps, top +11.4 ps) | lane +5.4 ps, top +11.4 ps | project `cap-whatif` check |
 
 ## Open items
 
@@ -133,8 +130,8 @@ list, `signoff/pending`, is empty.
   sign-off run 13, equal to run 12's).
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
-steps at 2fed40c, the commit of sign-off run 14, in 780 s, and at a9ef8be,
-the repair-stage change, in 874 s. Earlier passes are listed in
+steps at 3e524f4, which adds the bench run `live_start` and the new
+checks of `live_mode`, in 1,090 s. Earlier passes are listed in
 `runs/runs.rst`.
 
 ## Building and testing
