@@ -25,9 +25,9 @@ that every lane's port edge faces the spine. The west lanes stand 5.40 um
 from the west edge (the 2.16 um core margin and a 3.24 um strip of port
 buffers), the east lanes mirror them, the lanes are 7.02 um apart north
 to south, and the south lanes sit above a 10.26 um band that carries the
-clock trunk. At the workload the top with its four lanes draws 238.75 mW
-and one lane 49.70 mW after the kit-update ECO (sign-off run 13 at
-0e1fcd1, release 1.4). Both levels are signed off before and after the
+clock trunk. At the workload the top with its four lanes draws 238.52 mW
+and one lane 49.70 mW after the kit-update ECO (sign-off runs 15 and
+15b, release 1.5). Both levels are signed off before and after the
 ECO.
 
 2. Pins and their edges
@@ -285,12 +285,12 @@ The measured drops are given in the next table.
 ==================================  =====  ==========================  ==========================
 Level and figure                    Limit  Measured                    Run
 ==================================  =====  ==========================  ==========================
-Lane                                0.8%   0.554%                      Sign-off run 13
-Lane after the kit ECO              0.8%   0.562%                      Sign-off run 13
-Top                                 1.7%   1.333% VDD, 1.130% VSS      Sign-off run 13
-Top and lane, summed                2.5%   1.887%                      Sign-off run 13
-ECO top                             1.7%   1.343% VDD, 1.157% VSS      Sign-off run 13
-ECO top and ECO lane, summed        2.5%   1.905%                      Sign-off run 13
+Lane                                0.8%   0.554%                      Sign-off run 15
+Lane after the kit ECO              0.8%   0.562%                      Sign-off run 15
+Top                                 1.7%   1.052% VDD, 1.289% VSS      Sign-off run 15
+Top and lane, summed                2.5%   1.843%                      Sign-off run 15
+ECO top                             1.7%   1.060% VDD, 1.290% VSS      Sign-off run 15
+ECO top and ECO lane, summed        2.5%   1.852%                      Sign-off run 15
 Top, one lane pin shape a strap     1.7%   3.557% VDD, 6.359% VSS      Sign-off run 12
 Top, own cells, probe               1.7%   8.73 mV VDD, 8.42 mV VSS    Top trial run 8
 Top, own cells, old 11 by 9 array   1.7%   2.17% worst rail            Top rebuild run 6
@@ -413,7 +413,7 @@ level's three SPEF files are copies of its one extraction with the
 updated rules. The SDC files read the sign-off tool's SDC helpers at
 their first line for ``at_mean_arrival``, so a timer without those
 helpers needs each port's reference register set by hand. ``make
-handoff`` needs both ECO databases, and in sign-off run 13 it wrote the
+handoff`` needs both ECO databases, and in sign-off run 15 it wrote the
 folder's 22 files.
 
 10. Open items

@@ -1171,8 +1171,9 @@ ECO's sizing recovers as it does the swaps.
 ---------------
 
 Sign-off runs 12 and 13 each carried their own frozen databases through
-the update, with equal results. The next table gives the ECO stage's
-timing with the updated extraction, in ps.
+the update, with equal results, and so did run 15 at the lane. The next
+table gives the ECO stage's timing with the updated extraction, in ps,
+in run 13 and, where it differs, in run 15.
 
 =====================================  ==========  =========
 State                                  Slow setup  Fast hold
@@ -1180,8 +1181,10 @@ State                                  Slow setup  Fast hold
 Lane, 4,996 banned cells swapped       -59.0       +6.5
 Lane, after the first round            +0.5        +6.5
 Lane, after the second round           +5.1        +6.5
+Lane, after the second round, run 15   +5.4        +6.5
 Top, 2,693 banned cells swapped        -1.2        +5.7
 Top, after one round of repair         +20.1       +5.1
+Top, 2,657 swapped, run 15             +11.4       +6.0
 =====================================  ==========  =========
 
 The lane's first round resized 166 cells, added 8 buffers and routed 488
@@ -1190,10 +1193,15 @@ second round on the routed, extracted lane resized 7 cells, added one
 buffer and routed 29 nets again (kit ECO run 4). The top's round
 resized one cell and added 4 buffers on the path from ``mag_valid`` of a
 surface unit to the sequencer's ``rate[21]``, which holds four banned
-cells. No macro moved, and neither ECO database
+cells. In run 15 the lane's second round resized 6 cells and added one
+buffer, and the top, whose frozen setup slack was +33.0 ps, needed no
+round after its swaps. No macro moved, and neither ECO database
 holds a banned cell.
 
-Both ECO levels are signed off on the updated kit in sign-off run 13.
+Both ECO levels are signed off on the updated kit in sign-off run 13,
+and again at release 1.5 (sign-off runs 15 and 15b), where flat timing
+across the ECO databases closes at +5.4 ps and the lane clock ports
+arrive at 241.7 ps.
 In sign-off run 12 the ECO top's sign-off was open only on the static
 drop, as the frozen top's. With the lane's supply pins cut at the
 landings (Section 7.3) the ECO top's sign-off passes, 1.343% against

@@ -109,9 +109,9 @@ signoff_r14 ECO lane   acq_lane    2fed40c   signed off  +5.1 ps    0.0     +6.5
 signoff_r14 ECO top    dunker_acq  2fed40c   open        +33.8 ps   0.0     +6.7 ps    0 DRC     3,820.5 um2
 fix_trial_r1 top       dunker_acq  a9ef8be   repaired    +67.5 ps   0.0     +6.4 ps    0         -
 signoff_r15 lane       acq_lane    067b447   signed off  +6.8 ps    0.0     +5.7 ps    0 DRC     6,260.1 um2
-signoff_r15 top        dunker_acq  067b447   open        +33.0 ps   0.0     +5.5 ps    0 DRC     3,820.1 um2
+signoff_r15 top        dunker_acq  067b447   signed off  +33.0 ps   0.0     +5.5 ps    0 DRC     3,820.1 um2
 signoff_r15 ECO lane   acq_lane    067b447   signed off  +5.4 ps    0.0     +6.5 ps    0 DRC     6,264.2 um2
-signoff_r15 ECO top    dunker_acq  067b447   open        +11.4 ps   0.0     +6.0 ps    0 DRC     3,820.1 um2
+signoff_r15 ECO top    dunker_acq  067b447   signed off  +11.4 ps   0.0     +6.0 ps    0 DRC     3,820.1 um2
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -256,7 +256,10 @@ Sign-off run 15 (``signoff_r15.rst``) is a clean ``make signoff`` at
 067b447, with the hold buffers kept out of the repair stage's
 ``repair_design``. Both lanes pass, and both tops meet every limit but
 fail the electrical check on the pending rule alone, because the list
-still held run 14's two electrical rows.
+still held run 14's two electrical rows. Run 15b, recorded in the same
+file, is ``signoff run`` of both tops at e1dc731, which empties the
+list, on run 15's databases, and passes. Release 1.5 is e1dc731 with
+those verdicts.
 
 CI (``.ci/run`` in a clean clone, with PATH alone and an empty HOME)
 passed at the commits of the next table (a1dfe10 adds the records of

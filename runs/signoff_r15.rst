@@ -16,7 +16,7 @@ make's exit status was 2. ``SIGNOFF_RECORD`` named all four
 configurations.
 
 Both lanes pass. Both tops pass every item of every check but one, the
-pending rule. ``signoff/pending`` at 067b447 still held the two
+pending rule, and pass in run 15b below. ``signoff/pending`` at 067b447 still held the two
 electrical rows of sign-off run 14, and the command fails a pending row
 under which nothing fails. Commit e1dc731 empties the list.
 
@@ -42,6 +42,23 @@ failed:
 
 The ECO top reads 0 pins over at every corner as well. Its worst slew is
 0.3152 ns at ``_24285_/Y`` (slow corner), 1.5% inside the limit.
+
+Run 15b
+=======
+
+Commit e1dc731 empties ``signoff/pending``. The commits between 067b447
+and e1dc731 add the bench run ``live_start`` and new checks in
+``live_mode``, change documents and empty the list, and change no design
+or flow source. ``signoff run`` of both tops then ran at e1dc731 on run
+15's build folder, with output folders of their own, three threads
+each, from 09:26 to 11:14 UTC, beside the end of run 15. It read run
+15's databases, views, kit and lane reports, and ran the bench of
+e1dc731. ``--record`` wrote the tops' figures to ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS dunker_acq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS dunker_acq_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Repair stage
 ============
@@ -130,5 +147,7 @@ the lane's sign-off, the lane's ECO and the top's routing side by side.
 Not checked
 ===========
 
-``smp_clk`` and ``reg_clk`` are judged by no check. The ECO top's worst
-slew stands 4.8 ps inside the limit.
+``runs/signoff.csv`` holds run 15's figures of the lanes and run 15b's
+of the tops, recorded and not compared. ``smp_clk`` and ``reg_clk`` are
+judged by no check. The ECO top's worst slew stands 4.8 ps inside the
+limit. No single ``make signoff`` of e1dc731 has run.

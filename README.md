@@ -15,40 +15,49 @@ in `doc/interface.rst`, the review of the plan is in
 `doc/design_review.rst`, the reference model is described in
 `doc/model.rst`, and the integration notes are in `doc/integration.rst`.
 
-## Status: lanes signed off, tops open on a stale pending row
+## Status: release 1.5
 
-The design at the head of this repository is **not signed off** at the
-top. Its last sign-off run is **sign-off run 15** (`runs/signoff_r15.rst`),
-a clean `make signoff` at commit **067b447**, which carries the capture
-fix of 9c077f7 and the repair stage of a9ef8be (no hold buffer in
-`repair_design`).
+Release 1.5 is commit **e1dc731**. Both levels are **signed off**, on the
+frozen kit and, after the kit-update ECO, on the updated kit. Its
+databases were built by **sign-off run 15** (`runs/signoff_r15.rst`), a
+clean `make signoff` at commit 067b447 with an empty build folder, which
+also ran the lanes' sign-off and all 37 project steps. The tops'
+verdicts are **run 15b**'s: `signoff run` of both tops at e1dc731 on
+run 15's databases. The commits between them add bench runs and
+documents and empty `signoff/pending`, and change no design or flow
+source.
 
 ```
 SIGNOFF PASS acq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-SIGNOFF FAIL dunker_acq (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+SIGNOFF PASS dunker_acq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 SIGNOFF PASS acq_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-SIGNOFF FAIL dunker_acq_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, rebuilt, faults, record
-37 passed, 2 failed (failed steps: eco_top_signoff top_signoff)
+SIGNOFF PASS dunker_acq_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
 ```
 
-The lane is signed off, frozen and after the kit-update ECO. Both tops
-now meet the slew and capacitance limits at every corner (frozen worst
-0.2721 ns and 16.07 fF, ECO worst 0.3152 ns and 16.98 fF). They fail the
-electrical check only because `signoff/pending` at 067b447 still held
-run 14's two electrical rows, and the command fails a pending row under
-which nothing fails. Commit e1dc731 empties the list. Every other check
-of both tops passes, and so do all 37 project steps.
+Run 15 itself gave FAIL at both tops on one item of the electrical
+check, the pending rule. `signoff/pending` at 067b447 still held the two
+electrical rows of sign-off run 14, and the command fails a pending row
+under which nothing fails. Both tops meet the slew and capacitance
+limits at every corner (frozen worst 0.2721 ns and 16.07 fF, ECO worst
+0.3152 ns and 16.98 fF). Run 14's misses came from the hold buffer
+HB1xp67, which the repair stage's `repair_design` had taken on two long
+top nets; commit a9ef8be bars the HB* cells from that repair. Release
+1.5 carries the capture fix of 9c077f7: capture keeps the mode that a
+running sweep latched at its start, so a write of `MODE` = 2 during a
+live sweep no longer stops the sweep (bench runs `live_mode` and
+`live_start`).
 
-The last release signed off at every level is **release 1.4**, commit
-0e1fcd1 (sign-off run 13, `runs/signoff_r13.rst`). It has the capture
-fault that 9c077f7 mends.
+A single `make signoff` of e1dc731 has not been run. Release 1.4
+(0e1fcd1, sign-off run 13) is the last release whose every verdict
+comes from one `make signoff`.
 
 The RTL was frozen at commit 9452cc9. The changes after it are listed
 with their reasons in the specification, Section 8.
 
 The next table gives the targets of the specification against sign-off
-run 15 at 067b447: the frozen databases and the ECO databases, each with
-its `signoff run` and the project's checks.
+run 15 at 067b447 and, for the tops' `signoff run`, run 15b at e1dc731
+on the same databases: the frozen databases and the ECO databases, each
+with its `signoff run` and the project's checks.
 
 | Target | Specification | Frozen | After the kit-update ECO | Source |
 |---|---|---|---|---|
@@ -70,7 +79,7 @@ its `signoff run` and the project's checks.
 | Clock skew, flat | 100 ps | 77.2 ps (slow), 70.5 ps (fast) | 77.2 ps (slow), 74.6 ps (fast) | project `clocks` check |
 | Static IR drop | 2.5% a rail (0.8% lane, 1.7% top) | Lane 0.554%; top 1.052% VDD, 1.289% VSS; 1.843% summed | Lane 0.562%; top 1.060% VDD, 1.290% VSS; 1.852% summed | sign-off `ir`; project `ir` and `ir-cells` |
 | Routing, DRC, LVS | no marker | clean at both levels | clean at both levels | sign-off `routing`, `drc`, `lvs` |
-| Slew and capacitance | 0.32 ns and 23.04 fF | 0 pins over at both levels; top worst 0.2721 ns, 16.07 fF (the top's check fails on the stale pending row) | 0 pins over at both levels; top worst 0.3152 ns, 16.98 fF (likewise) | sign-off `electrical` |
+| Slew and capacitance | 0.32 ns and 23.04 fF | 0 pins over at both levels; top worst 0.2721 ns, 16.07 fF | 0 pins over at both levels; top worst 0.3152 ns, 16.98 fF | sign-off `electrical` |
 | Scan shift | every chain shifts | 4 of 4 lane, 22 of 22 top chains | 4 of 4 and 22 of 22 | `make scan-shift` |
 | Reset | no control output unknown; three cycles after a short pulse | pass | same RTL | `make reset-check`, `make reset-pulse` |
 | Flat timing | no negative slack | worst +5.5 ps | worst +5.4 ps | project `flat-timing` check |
@@ -85,7 +94,7 @@ list, `signoff/pending`, is empty.
 - **What-if against the routed ECO.** The kit what-if judges the ECO
   stage's first repair before routing (lane +2.0 ps), while the routed
   ECO lane needs a second round to keep its 5 ps margin (+0.5 ps after
-  the first round, +5.1 ps after the second). The what-if's figure is an
+  the first round, +5.4 ps after the second in sign-off run 15). The what-if's figure is an
   estimate of the first round, not of the routed lane.
 - **Mutant survivors.** Sign-off's mutant check passes at both levels
   but runs the top-level bench alone, which leaves nine survivors
@@ -126,8 +135,9 @@ list, `signoff/pending`, is empty.
 - `smp_clk` and `reg_clk` have no limit and no project check of their
   own; their insertion and skew are read from OpenSTA's clock latency
   report that the clocks check writes (after the ECO, slow corner:
-  `smp_clk` 239.5 ps and 35.7 ps, `reg_clk` 154.4 ps and 34.5 ps,
-  sign-off run 13, equal to run 12's).
+  `smp_clk` 241.5 ps and 40.5 ps, `reg_clk` 199.9 ps and 68.0 ps,
+  sign-off run 15). The top's repair stage put two clock buffers on
+  `reg_clk` nets for slew, which raised its skew from run 13's 34.5 ps.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
 steps at 3e524f4, which adds the bench run `live_start` and the new
