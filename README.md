@@ -136,8 +136,9 @@ list, `signoff/pending`, is empty.
   own; their insertion and skew are read from OpenSTA's clock latency
   report that the clocks check writes (after the ECO, slow corner:
   `smp_clk` 241.5 ps and 40.5 ps, `reg_clk` 199.9 ps and 68.0 ps,
-  sign-off run 15). The top's repair stage put two clock buffers on
-  `reg_clk` nets for slew, which raised its skew from run 13's 34.5 ps.
+  sign-off run 15). The `reg_clk` skew was 34.5 ps in run 13. Run 15's
+  repair stage put two clock buffers on `reg_clk` nets for slew, and the
+  cause of the rise has not been traced.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
 steps at 3e524f4, which adds the bench run `live_start` and the new
