@@ -16,8 +16,8 @@ make's exit status was 2. ``SIGNOFF_RECORD`` named all four
 configurations.
 
 Both lanes pass. Both tops pass every item of every check but one, the
-pending rule, and pass in run 15b below. ``signoff/pending`` at 067b447 still held the two
-electrical rows of sign-off run 14, and the command fails a pending row
+pending rule, and pass in run 15b below. ``signoff/pending`` at 067b447
+still held the two electrical rows of sign-off run 14, and the command fails a pending row
 under which nothing fails. Commit e1dc731 empties the list.
 
 Verdicts
@@ -64,7 +64,10 @@ Repair stage
 ============
 
 The top's repair stage read 23 slew misses on the routed database and
-left none, and no HB* cell was inserted by ``repair_design``. The lane's
+left none, and its ``repair_design`` inserted no HB* cell. Two HB1xp67
+buffers named ``wire*`` remain in the top (``wire8848`` and
+``wire8849``), from the repair before routing, which the fix does not
+cover; both are within the limits (run 14's top held seven). The lane's
 stage inserted one buffer, as in run 14.
 
 .. code-block:: text

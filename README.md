@@ -91,6 +91,11 @@ with its `signoff run` and the project's checks.
 The items below are open, each with its reason. The sign-off pending
 list, `signoff/pending`, is empty.
 
+- **Hold buffers before routing.** The repair stage after routing keeps
+  the HB* cells out of `repair_design`, but the repairs at placement and
+  global route do not. Two HB1xp67 buffers from them remain on top nets
+  (`wire8848`, `wire8849` in sign-off run 15), within the slew and
+  capacitance limits.
 - **What-if against the routed ECO.** The kit what-if judges the ECO
   stage's first repair before routing (lane +2.0 ps), while the routed
   ECO lane needs a second round to keep its 5 ps margin (+0.5 ps after
