@@ -279,6 +279,7 @@ a1dfe10   15 of 15    768 s
 2fed40c   15 of 15    780 s
 a9ef8be   15 of 15    874 s
 3e524f4   15 of 15    1,090 s
+cfdd390   15 of 15    877 s
 ========  ==========  =======
 
 The layout pictures are the flow's own images (``flow/image.tcl``).

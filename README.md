@@ -147,8 +147,8 @@ list, `signoff/pending`, is empty.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
 steps at 3e524f4, which adds the bench run `live_start` and the new
-checks of `live_mode`, in 1,090 s. Earlier passes are listed in
-`runs/runs.rst`.
+checks of `live_mode`, in 1,090 s, and at cfdd390, with the release 1.5
+records, in 877 s. Earlier passes are listed in `runs/runs.rst`.
 
 ## Building and testing
 
