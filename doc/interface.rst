@@ -236,8 +236,11 @@ domain is in reset.
 
 With ``MODE.capture`` set, samples fill block store 0 and then block store
 1, 4,096 each. Capture starts a block only in a store that no sweep is
-reading and, in live mode, that is not marked full. Samples that arrive
-while it waits for such a store are dropped. Capture clears a store's full
+reading and, in live mode, that is not marked full. Capture takes samples
+in words of 16 and, while it waits for such a store, drops whole words, so
+the block that it starts once a store is free can begin with up to 16
+samples that arrived before then; this holds for the first block of a live
+sweep started while capture waits too. Capture clears a store's full
 flag when it starts a block in that store, not when it is enabled. The
 enable crosses into the sample domain, so samples that arrive in the first
 three ``smp_clk`` edges after the write's acknowledge may be dropped. If
