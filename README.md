@@ -146,9 +146,9 @@ list, `signoff/pending`, is empty.
   cause of the rise has not been traced.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
-steps at 3e524f4, which adds the bench run `live_start` and the new
-checks of `live_mode`, in 1,090 s, and at cfdd390, with the release 1.5
-records, in 877 s. Earlier passes are listed in `runs/runs.rst`.
+steps at 9c76e25, which corrects the interface's words on capture while
+it waits (Section 3), in 934 s. Earlier passes are listed in
+`runs/runs.rst`.
 
 ## Building and testing
 
