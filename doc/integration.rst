@@ -26,8 +26,8 @@ from the west edge (the 2.16 um core margin and a 3.24 um strip of port
 buffers), the east lanes mirror them, the lanes are 7.02 um apart north
 to south, and the south lanes sit above a 10.26 um band that carries the
 clock trunk. At the workload the top with its four lanes draws 238.52 mW
-and one lane 49.70 mW after the kit-update ECO (sign-off runs 15 and
-15b, release 1.5). Both levels are signed off before and after the
+and one lane 49.70 mW after the kit-update ECO (sign-off runs 15, 15b
+and 16; release 1.6). Both levels are signed off before and after the
 ECO.
 
 2. Pins and their edges

@@ -1199,7 +1199,8 @@ round after its swaps. No macro moved, and neither ECO database
 holds a banned cell.
 
 Both ECO levels are signed off on the updated kit in sign-off run 13,
-and again at release 1.5 (sign-off runs 15 and 15b), where flat timing
+again at release 1.5 (sign-off runs 15 and 15b), and at release 1.6
+(sign-off run 16, equal figures), where flat timing
 across the ECO databases closes at +5.4 ps and the lane clock ports
 arrive at 241.7 ps.
 In sign-off run 12 the ECO top's sign-off was open only on the static

@@ -112,6 +112,10 @@ signoff_r15 lane       acq_lane    067b447   signed off  +6.8 ps    0.0     +5.7
 signoff_r15 top        dunker_acq  067b447   signed off  +33.0 ps   0.0     +5.5 ps    0 DRC     3,820.1 um2
 signoff_r15 ECO lane   acq_lane    067b447   signed off  +5.4 ps    0.0     +6.5 ps    0 DRC     6,264.2 um2
 signoff_r15 ECO top    dunker_acq  067b447   signed off  +11.4 ps   0.0     +6.0 ps    0 DRC     3,820.1 um2
+signoff_r16 lane       acq_lane    9c76e25   signed off  +6.8 ps    0.0     +5.7 ps    0 DRC     6,260.1 um2
+signoff_r16 top        dunker_acq  9c76e25   signed off  +33.0 ps   0.0     +5.5 ps    0 DRC     3,820.1 um2
+signoff_r16 ECO lane   acq_lane    9c76e25   signed off  +5.4 ps    0.0     +6.5 ps    0 DRC     6,264.2 um2
+signoff_r16 ECO top    dunker_acq  9c76e25   signed off  +11.4 ps   0.0     +6.0 ps    0 DRC     3,820.1 um2
 =====================  ==========  ========  ==========  =========  ======  =========  ========  ===========
 
 TNS is in ns. From the clock tree on, setup is at the slow corner and
@@ -260,6 +264,12 @@ still held run 14's two electrical rows. Run 15b, recorded in the same
 file, is ``signoff run`` of both tops at e1dc731, which empties the
 list, on run 15's databases, and passes. Release 1.5 is e1dc731 with
 those verdicts.
+
+Sign-off run 16 (``signoff_r16.rst``) is a clean ``make signoff`` at
+9c76e25 that passes at all four configurations and in all 39 steps,
+with every recorded figure equal to runs 15 and 15b. Release 1.6 is
+9c76e25. The record also traces the ``reg_clk`` skew to buffers added
+on the tree's leaf nets after it was built.
 
 CI (``.ci/run`` in a clean clone, with PATH alone and an empty HOME)
 passed at the commits of the next table (a1dfe10 adds the records of

@@ -8,56 +8,48 @@ rate hypothesis, in four Doppler bins at once. The design has a top level,
 `dunker_acq`, and a lane partition, `acq_lane`, which is hardened once and
 placed four times. It targets the ASAP7 kit at 1.1 GHz at the slow corner.
 
-![Top level after the kit-update ECO, sign-off run 15](runs/dunker_acq_eco.png)
+![Top level after the kit-update ECO, sign-off run 15 (run 16 drew the same database)](runs/dunker_acq_eco.png)
 
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, the review of the plan is in
 `doc/design_review.rst`, the reference model is described in
 `doc/model.rst`, and the integration notes are in `doc/integration.rst`.
 
-## Status: release 1.5
+## Status: release 1.6
 
-Release 1.5 is commit **e1dc731**. Both levels are **signed off**, on the
-frozen kit and, after the kit-update ECO, on the updated kit. Its
-databases were built by **sign-off run 15** (`runs/signoff_r15.rst`), a
-clean `make signoff` at commit 067b447 with an empty build folder, which
-also ran the lanes' sign-off and all 37 project steps. The tops'
-verdicts are **run 15b**'s: `signoff run` of both tops at e1dc731 on
-run 15's databases. The commits between them add bench runs and
-documents and empty `signoff/pending`, and change no design or flow
-source.
+Release 1.6 is commit **9c76e25**. Both levels are **signed off**, on the
+frozen kit and, after the kit-update ECO, on the updated kit, by **sign-off
+run 16** (`runs/signoff_r16.rst`): a clean `make signoff` at 9c76e25
+with an empty build folder, which ran the four sign-offs and all 39
+steps, the project's checks included, and passed every one.
 
 ```
 SIGNOFF PASS acq_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 SIGNOFF PASS dunker_acq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 SIGNOFF PASS acq_lane_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 SIGNOFF PASS dunker_acq_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+39 passed, 0 failed
 ```
 
-Run 15 itself gave FAIL at both tops on one item of the electrical
-check, the pending rule. `signoff/pending` at 067b447 still held the two
-electrical rows of sign-off run 14, and the command fails a pending row
-under which nothing fails. Both tops meet the slew and capacitance
-limits at every corner (frozen worst 0.2721 ns and 16.07 fF, ECO worst
-0.3152 ns and 16.98 fF). Run 14's misses came from the hold buffer
-HB1xp67, which the repair stage's `repair_design` had taken on two long
-top nets; commit a9ef8be bars the HB* cells from that repair. Release
-1.5 carries the capture fix of 9c077f7: capture keeps the mode that a
-running sweep latched at its start, so a write of `MODE` = 2 during a
-live sweep no longer stops the sweep (bench runs `live_mode` and
-`live_start`).
-
-A single `make signoff` of e1dc731 has not been run. Release 1.4
-(0e1fcd1, sign-off run 13) is the last release whose every verdict
-comes from one `make signoff`.
+Run 16 recorded every figure of `runs/signoff.csv` again, and each
+equals that of sign-off run 15 (`runs/signoff_r15.rst`, lanes) and run
+15b (tops), which release 1.5 (e1dc731) used: the layout repeats
+exactly at a fixed thread count, and the commits since 067b447 change
+no design, constraint or flow source. Release 1.6 carries the capture
+fix of 9c077f7: capture keeps the mode that a running sweep latched at
+its start, so a write of `MODE` = 2 during a live sweep no longer stops
+the sweep (bench runs `live_mode` and `live_start`), and the repair
+stage of a9ef8be, which bars the hold buffers (HB*) from its
+`repair_design`. Interface, Section 3, now says that capture drops
+whole 16-sample words while it waits for a store.
 
 The RTL was frozen at commit 9452cc9. The changes after it are listed
 with their reasons in the specification, Section 8.
 
 The next table gives the targets of the specification against sign-off
-run 15 at 067b447 and, for the tops' `signoff run`, run 15b at e1dc731
-on the same databases: the frozen databases and the ECO databases, each
-with its `signoff run` and the project's checks.
+run 16 at 9c76e25, whose figures equal those of runs 15 and 15b: the
+frozen databases and the ECO databases, each with its `signoff run` and
+the project's checks.
 
 | Target | Specification | Frozen | After the kit-update ECO | Source |
 |---|---|---|---|---|
@@ -92,14 +84,14 @@ The items below are open, each with its reason. The sign-off pending
 list, `signoff/pending`, is empty.
 
 - **Hold buffers before routing.** The repair stage after routing keeps
-  the HB* cells out of `repair_design`, but the repairs at placement and
-  global route do not. Two HB1xp67 buffers from them remain on top nets
-  (`wire8848`, `wire8849` in sign-off run 15), within the slew and
-  capacitance limits.
+  the HB* cells out of `repair_design`, but the clock-tree stage's
+  `repair_design` does not. Two HB1xp67 buffers from it remain on top
+  nets (`wire8848`, `wire8849`, present from `5_cts` on in sign-off run
+  16), within the slew and capacitance limits.
 - **What-if against the routed ECO.** The kit what-if judges the ECO
   stage's first repair before routing (lane +2.0 ps), while the routed
   ECO lane needs a second round to keep its 5 ps margin (+0.5 ps after
-  the first round, +5.4 ps after the second in sign-off run 15). The what-if's figure is an
+  the first round, +5.4 ps after the second in sign-off runs 15 and 16). The what-if's figure is an
   estimate of the first round, not of the routed lane.
 - **Mutant survivors.** Sign-off's mutant check passes at both levels
   but runs the top-level bench alone, which leaves nine survivors
@@ -141,9 +133,15 @@ list, `signoff/pending`, is empty.
   own; their insertion and skew are read from OpenSTA's clock latency
   report that the clocks check writes (after the ECO, slow corner:
   `smp_clk` 241.5 ps and 40.5 ps, `reg_clk` 199.9 ps and 68.0 ps,
-  sign-off run 15). The `reg_clk` skew was 34.5 ps in run 13. Run 15's
-  repair stage put two clock buffers on `reg_clk` nets for slew, and the
-  cause of the rise has not been traced.
+  sign-off runs 15 and 16). The `reg_clk` skew was 34.5 ps in run 13.
+  Run 16's record traces it: the 38 latest of 93 `reg_clk` registers
+  sit behind one of four buffers added on the tree's leaf nets after it
+  was built, two by the clock-tree stage's `repair_design` (`wire8837`,
+  `wire8838`) and two by the repair stage's clock-slew repair
+  (`clkfix*`), and the flow sets no skew target for `reg_clk` that
+  would balance them. Setup and hold are met on `reg_clk`; run 13's
+  database is not kept, so the comparison with it rests on the figure
+  alone.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
 steps at 9c76e25, which corrects the interface's words on capture while
