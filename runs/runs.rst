@@ -291,6 +291,7 @@ a9ef8be   15 of 15    874 s
 3e524f4   15 of 15    1,090 s
 cfdd390   15 of 15    877 s
 9c76e25   15 of 15    934 s
+3fd65ea   15 of 15    948 s
 ========  ==========  =======
 
 The layout pictures are the flow's own images (``flow/image.tcl``).

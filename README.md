@@ -144,8 +144,9 @@ list, `signoff/pending`, is empty.
   alone.
 
 CI (`.ci/run`, from a clean clone with an empty HOME) passed 15 of 15
-steps at 9c76e25, which corrects the interface's words on capture while
-it waits (Section 3), in 934 s. Earlier passes are listed in
+steps at 9c76e25 (release 1.6), which corrects the interface's words on
+capture while it waits (Section 3), in 934 s, and at 3fd65ea, with the
+release 1.6 records, in 948 s. Earlier passes are listed in
 `runs/runs.rst`.
 
 ## Building and testing
